@@ -1,0 +1,536 @@
+Manosque-XSW interface
+======================
+
+This document specifies what is seen at the ports and registers of ``xsw``,
+cycle by cycle where the data path is concerned. A testbench and a reference
+model can be written from it alone. Where two requests can meet on one address
+or resource, the outcome is given, or it is stated that the order is free.
+
+Clock cycles are counted in edges of ``clk``. "Edge t" is the rising edge at
+which a register samples its input, and "cycle t" is the time between edge t
+and edge t+1.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.09375 GHz (914.2857 ps).
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous at the pin.
+   * - ``ingN_valid``
+     - in
+     - 1
+     - Ingress port N (0 to 5) presents a beat.
+   * - ``ingN_dest``
+     - in
+     - 3
+     - Egress port of the beat, 0 to 5. Values 6 and 7 are illegal.
+   * - ``ingN_data``
+     - in
+     - 264
+     - Four 66b blocks (beat format below).
+   * - ``ingN_ready``
+     - out
+     - 1
+     - High when port N takes beats. A beat is transferred at an edge where
+       ``ingN_valid`` and ``ingN_ready`` are both high.
+   * - ``egrN_valid``
+     - out
+     - 1
+     - Egress port N carries a beat in this cycle (its slot is granted).
+   * - ``egrN_data``
+     - out
+     - 264
+     - The beat: client data, four idle blocks or four error blocks.
+   * - ``egr_sof``
+     - out
+     - 1
+     - Frame marker, high in the output cycle of slot 0.
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk``.
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asynchronous at the pin.
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB controls (AMBA APB with ``pready`` and ``pslverr``).
+   * - ``apb_paddr``
+     - in
+     - 12
+     - Byte address. Bits 1:0 are ignored.
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32 each
+     - Write and read data.
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - Transfer end and error response.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - Scan shift enable and test mode. Both must be low in functional
+       operation. ``test_mode`` bypasses the reset synchronizers.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - Scan chain ends. ``scan_out`` is low until the chains are stitched.
+
+The egress outputs change only at edges of ``clk``. ``egrN_data`` holds its
+value while ``egrN_valid`` is low. Its value before the first beat after a
+reset is undefined.
+
+Beat format
+-----------
+
+A beat holds four 66b blocks. Block k (0 to 3) occupies bits 66k+65 down to
+66k. Its sync header is bits 66k+1:66k and its 64 payload bits are bits
+66k+65:66k+2, with payload bit 0 in beat bit 66k+2. Block 0 is the first
+block of the beat on the line.
+
+The sync header is written here as a two-bit number, bit 1 first. A data
+block has the value 2'b01 and a control block 2'b10. The block switch carries
+any value unchanged, 2'b00 and 2'b11 included.
+
+.. list-table:: Blocks that the switch generates
+   :header-rows: 1
+
+   * - Block
+     - Sync header
+     - Payload (64 bits, hexadecimal)
+   * - Idle
+     - 2'b10
+     - ``0000_0000_0000_001E`` (block type 0x1E, eight idle characters 0x00)
+   * - Error
+     - 2'b10
+     - block type 0x1E in bits 7:0 and the error character 0x1E in each of the
+       eight 7-bit fields 14:8 to 63:57, that is ``3C78_F1E3_C78F_1E1E``
+
+A beat of idles or of errors repeats its block four times.
+
+Reset
+-----
+
+Each reset asserts at once and is released after two edges of its own clock,
+through a two-flop synchronizer. While ``test_mode`` is high the reset pins
+act directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Event
+     - Effect
+   * - ``rst_n`` low
+     - ``ingN_ready`` falls at once, without a clock edge. Every core register
+       returns to its reset value: all ports and queues are disabled, every
+       queue is empty, the slot table has no valid bank, no swap is pending,
+       counters and monitors are zero. ``egrN_valid`` and ``egr_sof`` are low
+       from the first edge of ``clk`` after ``rst_n`` falls. The contents of
+       the macros are kept but are unused, because no queue holds an entry
+       and no bank is valid.
+   * - ``rst_n`` released
+     - The core leaves reset at the second edge of ``clk`` after ``rst_n``
+       rises. ``ingN_ready`` stays low until software enables port N. APB
+       accesses end with ``apb_pslverr`` until the release has been
+       synchronized to ``pclk`` (at most two ``pclk`` edges more). A request
+       that the core finds raised when it leaves reset is answered with the
+       error bit and is not executed.
+   * - ``presetn`` low
+     - The APB bridge returns to idle at once: ``apb_pready`` and
+       ``apb_pslverr`` fall. Traffic and configuration are untouched. An
+       access whose request had already been passed to the core is executed
+       in the core with the address, data and direction that the host
+       presented, and its response is dropped.
+   * - ``presetn`` released
+     - The bridge takes a new access two ``pclk`` edges after ``presetn``
+       rises, once the core has finished any access of the previous request.
+       Until then it holds ``apb_pready`` low.
+
+An access that is still waiting for the core when ``rst_n`` falls ends with
+``apb_pslverr``, and the core does not execute it.
+
+APB access
+----------
+
+The bridge follows APB with wait states. Every access takes at least one wait
+state. A write is executed in the core, and the transfer ends with
+``apb_pready`` high once the core's acknowledge has crossed back to ``pclk``.
+``apb_pslverr`` is high in that cycle when the access was rejected. A rejected
+write changes nothing. A rejected read returns zero. ``apb_prdata`` is zero
+outside the end cycle of a read.
+
+An access is rejected when
+
+- its address is not in the register map,
+- the core is in reset or has just left it (see Reset),
+- it is a write that the register's own rule forbids (listed with each
+  register), or
+- it is a write to the slot table, ``PORT_EN``, ``QUEUE_EN``,
+  ``QUEUE_REGION`` or ``TABLE_CTRL`` while memory BIST runs.
+
+A write completes in the core before ``apb_pready`` rises, so a read that
+follows it on APB sees its effect. Two APB accesses never overlap.
+
+Register map
+------------
+
+All registers are 32 bits wide. Unused bits read as zero and ignore writes.
+Access codes: RW read and write, RO read only (a write is rejected), RC read
+only and cleared by any write, W1C write one to clear, WO write only (reads
+zero).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 64
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value zero unless stated)
+   * - 0x000
+     - ``ID``
+     - RO
+     - 31:0 constant 0x5853_5701.
+   * - 0x004
+     - ``PORT_EN``
+     - RW
+     - 5:0 port enable. Bit N enables ingress port N: ``ingN_ready`` is high
+       and reads from buffer N are made. See Ports and queues.
+   * - 0x008
+     - ``TABLE_CTRL``
+     - WO
+     - 0 swap request. Writing 1 requests a swap at the next frame
+       boundary. Writing 0 does nothing. Rejected during BIST.
+   * - 0x00C
+     - ``TABLE_STATUS``
+     - RO
+     - 0 swap pending, 1 table valid (a bank is active), 2 active bank
+       number.
+   * - 0x010
+     - ``CYCLE``
+     - RO
+     - 16:0 the cycle counter that stamps beats.
+   * - 0x014
+     - ``PERR_INJECT``
+     - RW
+     - 5:0 parity-error injection. Bit N set makes the next beat written to
+       buffer N be stored with the parity bit of payload lane 0 inverted. The
+       bit clears itself at that write.
+   * - 0x018
+     - ``DROP_STATUS``
+     - W1C
+     - 5:0 staging FIFO overflow at port N, 13:8 beat dropped because its
+       queue region was full at port N. Sticky.
+   * - 0x01C
+     - ``PERR_STATUS``
+     - W1C
+     - 5:0 parity error seen in buffer N. Sticky.
+   * - 0x020
+     - ``BIST_CTRL``
+     - RW
+     - 0 start. Writing 1 starts memory BIST (see Memory BIST). Reads 1
+       while BIST runs.
+   * - 0x024
+     - ``BIST_STATUS``
+     - RO
+     - 13:0 fail flag of each macro, 16 done, 17 fail (any flag set).
+   * - 0x040 + 4N
+     - ``QUEUE_EN[N]``
+     - RW
+     - 5:0 enable of queue (N, d) for egress d. Clearing a bit empties that
+       queue.
+   * - 0x060 + 4N
+     - ``DROP_CNT[N]``
+     - RC
+     - 15:0 beats of ingress N dropped for any reason, saturating at 0xFFFF.
+   * - 0x080 + 4N
+     - ``PERR_CNT[N]``
+     - RC
+     - 15:0 beats read from buffer N with a parity error, saturating.
+   * - 0x100 + 4(6N+d)
+     - ``QUEUE_REGION[N][d]``
+     - RW
+     - 7:0 base entry, 16:8 size in entries (0 to 256). The region of
+       queue (N, d) is entries base to base+size-1, taken modulo 256. A write
+       while the queue is enabled is rejected. An executed write empties the
+       queue.
+   * - 0x200 + 4(6N+d)
+     - ``QUEUE_LEVEL[N][d]``
+     - RO
+     - 8:0 entries of queue (N, d) in use: beats staged or stored and not yet
+       read.
+   * - 0x300 + 16M
+     - ``MON_CFG[M]``
+     - RW
+     - Jitter monitor M (0 to NMON-1): 2:0 ingress, 5:3 egress, 8 enable.
+       A write clears ``MON_MAX[M]`` and ``MON_COUNT[M]``.
+   * - 0x304 + 16M
+     - ``MON_BOUND[M]``
+     - RW
+     - 16:0 residence bound in cycles.
+   * - 0x308 + 16M
+     - ``MON_MAX[M]``
+     - RC
+     - 16:0 largest residence seen.
+   * - 0x30C + 16M
+     - ``MON_COUNT[M]``
+     - RC
+     - 15:0 beats whose residence exceeded the bound, saturating.
+   * - 0x800 + 8S
+     - ``TABLE_LO[S]``
+     - RW
+     - Slot-table entry S (0 to 127) of the shadow bank, bits 31:0. A write
+       is held in a staging register and reaches the bank with the write of
+       ``TABLE_HI[S]``. A read returns the shadow bank's entry. Writes are
+       rejected while a swap is pending or BIST runs.
+   * - 0x804 + 8S
+     - ``TABLE_HI[S]``
+     - RW
+     - Bits 63:32 of entry S. A write stores the staged low word and this
+       word into the shadow bank. Same rejections as ``TABLE_LO``.
+
+NMON, the number of jitter monitors, is a parameter of the design, from 12 to
+36. Monitor addresses at or above NMON are not in the map.
+
+Ports and queues
+----------------
+
+Each ingress port N has a buffer of 256 entries and six virtual output queues
+(N, d), one for each egress d. Software gives each queue a region of the
+buffer (``QUEUE_REGION``) and an enable (``QUEUE_EN``). Regions of one port
+should not overlap. If they do, beats of the overlapping queues overwrite one
+another, and nothing else is affected.
+
+A beat transferred at ingress N is dropped, and ``DROP_CNT[N]`` counts it,
+when
+
+- its destination is 6 or 7,
+- its queue is disabled,
+- its queue's region holds ``size`` entries in use (``DROP_STATUS`` bit 8+N
+  is set), or
+- the staging FIFO of port N is full (``DROP_STATUS`` bit N is set).
+
+Otherwise it takes the next entry of its queue's region, and it leaves from
+that queue in order.
+
+A queue that is disabled sends idles when granted. Clearing its enable bit
+empties it at once: beats stored in it and beats of it still in the staging
+FIFO are discarded, without being counted as drops. A region write (allowed
+only while the queue is disabled) also empties it. So a queue that is enabled
+always starts empty. Other queues of the same port keep their beats and their
+timing through either change.
+
+A disabled port (``PORT_EN`` bit N low) holds ``ingN_ready`` low, and a grant
+of the slot table to ingress N sends idles, as for an empty queue. Its queues
+keep their beats, which leave once the port is enabled again.
+
+Slot table
+----------
+
+The slot table has two banks of 128 entries of 64 bits. One bank is active
+and one is the shadow. Software writes the shadow bank and requests a swap.
+Entries 112 to 127 are stored but never used.
+
+The slot counter runs from 0 to 111 and wraps, one slot each cycle. Let edge R
+be the edge at which the core leaves reset, the second edge of ``clk`` after
+``rst_n`` rises. The slot counter holds 0 in cycle R and (n-R) mod 112 in
+cycle n, so slot s of every frame is read at an edge T0 = R + 112k + s + 1.
+The cycle counter runs alike, holding (n-R) mod 2^17 in cycle n.
+
+Entry format, bits 23:0: for each egress e (0 to 5), bit 4e+3 is the grant
+and bits 4e+2:4e the ingress number. Bits 63:24 are stored and read back and
+have no function. A grant whose ingress number is 6 or 7 is treated as no
+grant. If two egresses are granted the same ingress in one entry, the
+lowest-numbered egress is served from the buffer and the others send idles.
+
+Swap. A write of 1 to ``TABLE_CTRL`` bit 0 sets swap pending. At the edge at
+which the slot counter passes from 111 to 0, a pending swap exchanges the
+banks, sets "table valid" and clears swap pending. Slot 0 and every later slot
+are then read from the new active bank. The cycle in which the slot counter
+holds 111 still counts as pending. While a swap is pending, table writes are
+rejected and both banks stay unchanged. A second swap request while one is
+pending changes nothing.
+
+Reads of the table return the shadow bank, which can be read back before a
+swap.
+
+The table is read in a slot only if the table is valid, the active entry of
+that slot has at least one grant, and at least one port is enabled. The
+macros are not enabled otherwise.
+
+Read pipeline and timing
+------------------------
+
+For slot s, the active bank is read at edge T0 (with the slot counter at s in
+the cycle before T0). The grants of the entry reach the egress pins at edge
+T5 = T0+5. At T5, for each egress e:
+
+- no grant: ``egrE_valid`` is low;
+- a grant from ingress i: ``egrE_valid`` is high, and ``egrE_data`` is the
+  beat at the head of queue (i, e) if that queue is enabled, port i is
+  enabled and the queue holds a stored beat (see below); the beat is then
+  removed from the queue. Otherwise four idle blocks are sent. A beat whose
+  parity check fails is sent as four error blocks, and ``PERR_CNT[i]``
+  counts it.
+
+``egr_sof`` is high at T5 of slot 0 in every frame in which the table is valid
+at T0 of slot 0, whatever the grants of slot 0. So with a valid table
+``egr_sof`` pulses once every 112 cycles, and slot s leaves the pins s cycles
+after the pulse.
+
+Buffer write timing
+-------------------
+
+Each buffer is one single-ported memory. Reads have priority. The buffer of
+ingress i reserves its port at edge T3 = T0+3 of every slot whose entry holds
+a grant from ingress i (counting grants of egresses other than the lowest,
+and whether or not the queue has a beat).
+
+A beat transferred at edge t enters the staging FIFO at edge t+1. The FIFO is
+written to the buffer in order, one beat at each edge w that is at least t+2
+and not reserved. A beat of a queue that was emptied while it was staged
+takes its turn in the same way but is not stored.
+
+A stored beat can be read by a slot whose T3 is later than w, that is
+T0 >= w-2. A beat still in the FIFO at T3 is not seen, and the grant sends
+idles.
+
+The FIFO holds FIFO_DEPTH beats (four). The drop rules are applied to a beat
+transferred at edge t using the state after edge t: the beat is dropped for
+overflow if FIFO_DEPTH beats are staged after edge t, and for a full region
+if ``size`` entries of its queue are in use after edge t. An entry is in use
+from edge t+1 (when its beat enters the FIFO) to the T3 edge of the read that
+removes it.
+
+Time stamp and residence
+------------------------
+
+A free-running 17-bit cycle counter stamps each beat with its value at the
+transfer edge t. The residence time of a beat is T5 - t in cycles, computed
+modulo 2^17. The shortest residence is five cycles. A beat that stays longer
+than 131,071 cycles (about 120 us) in a queue is judged modulo 2^17. Served
+queues never reach that: a full 256-entry region at 2.5 Gb/s is read in
+28,672 cycles.
+
+Jitter monitors
+---------------
+
+Each monitor watches one queue (``MON_CFG``) while enabled. For every client
+beat of that queue that reaches the egress pins without a parity error, it
+compares the residence with ``MON_BOUND``: ``MON_MAX`` keeps the largest
+residence, and ``MON_COUNT`` counts beats whose residence is greater than the
+bound. Idle and error beats are not judged. Several monitors may watch the
+same queue.
+
+Parity
+------
+
+Each beat is stored with eight parity bits, one for each 32-bit lane of its
+256 payload bits (lane j is payload bits 32j+31:32j, taken in block order),
+and one bit over its eight sync-header bits and its time stamp. Parity is odd:
+each parity bit makes the number of ones in its lane and itself odd. So an
+all-zero word fails the check. The check is made when the beat leaves the
+buffer.
+
+Memory BIST
+-----------
+
+Writing 1 to ``BIST_CTRL`` bit 0 starts a March C- test of all 14 macros at
+once. The start is accepted only when ``PORT_EN`` is zero, BIST is not
+running, and the read pipeline and every staging FIFO are empty. Otherwise the
+write is rejected. An accepted start
+
+- empties every queue (enables and regions are kept),
+- marks the slot table invalid and clears swap pending, and
+- clears ``BIST_STATUS``.
+
+BIST then runs for 2,580 cycles or less. Each macro whose test reads a wrong
+value sets its fail flag. At the end, done is set and every macro holds
+zeros. Software must load a table and swap before traffic resumes. The fail
+flags are numbered: 0 to 5 payload memories of ports 0 to 5, 6 to 11 sideband
+memories of ports 0 to 5, 12 and 13 slot-table banks 0 and 1.
+
+Outcomes of requests that meet
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A read and a write of one buffer in one cycle
+     - The read takes the port. The write waits in the staging FIFO for the
+       next edge that is not reserved (Buffer write timing).
+   * - An APB write to the shadow table while a swap is pending, the
+       boundary cycle included
+     - Rejected with ``apb_pslverr``. Both banks are unchanged.
+   * - A swap request in the cycle of the frame boundary
+     - It is pending from the next cycle and executes at the following
+       boundary.
+   * - A monitor reassigned while counting
+     - The write clears ``MON_MAX`` and ``MON_COUNT``. Beats that reach the
+       pins before the write completes on APB may be judged under the old
+       assignment, after the clear or before it; the order is free. Every
+       beat after the transfer ends is judged under the new one.
+   * - A counter read in the cycle it increments
+     - The read returns the value before or after the increment; the order
+       is free. No increment is lost.
+   * - A write that clears a counter in the cycle it increments
+     - The clear wins, and that increment is lost.
+   * - A region changed, or a queue disabled, with traffic on other queues
+     - Only the changed queue is emptied. The other queues of the port keep
+       their beats, order and write timing. Beats of the changed queue that
+       have passed T3 still leave.
+   * - A grant to a queue in the cycle it is disabled or emptied
+     - The order is free: the grant sends the head beat or idles.
+   * - An APB access around ``rst_n``
+     - See Reset. A write whose request straddles a short core reset is
+       answered with ``apb_pslverr`` and not executed.
+   * - An APB access around ``presetn``
+     - See Reset. A request already passed to the core is executed once
+       with the presented address and data, and its response is dropped.
+   * - A beat arriving in the first cycle after ``rst_n`` is released
+     - Not transferred, because ``ingN_ready`` is low until software enables
+       the port.
+   * - Parity injection and a parity error in the same cycle
+     - Independent. The injected beat fails its check when it is read.
+
+Traffic rules
+-------------
+
+The buffer timing above bounds the staging FIFO only for legal traffic and
+legal tables. The reference model checks both rules.
+
+Ingress. Port N presents at most one beat in any two consecutive cycles and
+at most five in any fourteen consecutive cycles (100 Gb/s).
+
+Slot table. For each ingress i, counting the entries that grant ingress i at
+least once:
+
+- at most two in any three consecutive slots,
+- at most nine in any fourteen consecutive slots,
+- at most 40 in the 112 slots of one table.
+
+The first two rules hold cyclically within a table and across the seam of
+every swap, for any pair of tables. The count of 40 is per table. With these
+rules a FIFO of four entries never overflows (see the specification's section
+on buffer port sharing for the backlog search). An illegal table can overflow
+it, and the overflow is dropped and counted.
