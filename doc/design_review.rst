@@ -1,0 +1,240 @@
+Manosque-XSW design review
+==========================
+
+The plan of Manosque-XSW was reviewed before any design work, with only the
+requirements and the plan to go on. Concrete cases were worked through it step
+by step and its budgets were recomputed, and only faults with a failing case
+were kept. Serious findings would have lost or corrupted data, missed a target
+or failed sign-off. Minor ones were errors in the plan's reasoning or a cost in
+service.
+
+Each fix is now part of the design specification. Bench runs are named as in
+the run list of the testbench README (tb/), and the names may still change
+there. Checks marked planned do not exist yet.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - Serious
+     - The root clock gate took its enable from the current slot read only.
+       With a two-port table granting slots 0, 3 and 6 and nothing in 1 and 2,
+       the gate is closed at the edges that should move slot 0's beat into T4
+       and T5, and the egress sends a stale beat. Every beat of such a table is
+       lost. A table with a grant in every slot hides the fault.
+     - The root gate covers the read-path registers only. Its enable is the OR
+       of the grant flags of the slots in flight, kept in a shift register
+       beside the gate. Every stage carries a valid bit.
+     - ``+test=two_port`` and ``+test=swap`` (one 2.5G client in one slot),
+       with every beat compared with the model
+   * - DR-2
+     - Serious
+     - Per-port gates froze the valid bits. With egress 1 granted in slots 0,
+       3 and 6, ``egr1_valid`` stayed high through the gated edges and showed
+       a beat in all 112 slots. A frozen read request lost 28 of 120 beats in
+       a cycle model.
+     - A valid flop's enable is its input valid OR its own value, so it can
+       fall.
+     - Every run counts valid beats per egress and frame against the granted
+       slots, ``+test=two_port`` in particular
+   * - DR-3
+     - Serious
+     - Write-side gates cannot come from the slot table. A beat for queue
+       (0, 1) that arrives while ingress 0 is granted toward egress 3 would
+       never move the tail. Leaving the FIFO and pin registers ungated instead
+       puts 54% of the flops outside any gate, against the 95% target.
+     - Three enable sources: the slot table for the read side,
+       ``ingN_valid`` and the write pointer for the write side, the arbiter's
+       write decision and APB strobes for the rest.
+     - ``+test=two_port`` (arrivals in ungranted cycles), gated-flop script
+       on the synthesized netlist (planned)
+   * - DR-4
+     - Serious
+     - Gated flops never saw the synchronous reset. At power-up with no valid
+       table every enable is low and ``egrN_valid`` stays unknown. A reset in
+       mid-traffic leaves queue pointers non-empty, and stale beats leave
+       after it.
+     - The synchronous reset is ORed into every gate enable.
+     - ``+test=reset`` (core reset in mid-traffic), four-state reset
+       simulation (planned), gate-level simulation from all ones (planned)
+   * - DR-5
+     - Serious
+     - Ports accepted transfers in reset. With a plain two-flop synchronizer,
+       ``rst_n`` falling after edge 0 drops ``ingN_ready`` only at edge 3, so
+       beats at edges 1 and 3 are taken and lost. The bridge likewise took
+       accesses for two ``pclk`` edges after ``presetn`` fell.
+     - Reset synchronizers assert at once and release after two edges, and
+       their outputs block ``ingN_ready`` and the bridge without a clock edge.
+     - ``+test=reset`` (transfers around both reset edges, an access in the
+       first cycle after each reset)
+   * - DR-6
+     - Serious
+     - An APB write whose request straddled a short core reset was executed
+       after the reset although the host had been answered with
+       ``apb_pslverr``.
+     - The acknowledge carries an error bit. A request that the core finds
+       raised when it leaves reset is answered with an error and not
+       executed.
+     - ``+test=reset`` (write straddling a short core reset, then read back)
+   * - DR-7
+     - Serious
+     - A slot-table macro stayed enabled at idle. Stopping traffic by swapping
+       in an empty table left the active bank read in every cycle.
+     - Grant flags per bank, now one per slot so that they stay exact. The
+       bank is read only when the slot's flag is set, the table is valid and
+       some port is enabled.
+     - ``+test=idle``, with the power script checking every macro enable low
+       in its activity (planned)
+   * - DR-8
+     - Serious
+     - Cell budget. The plan's lines gave 48,000 cells before buffering.
+       Crossbar and egress need about 11,000, hold buffers at the 2,148 macro
+       inputs 6,000 to 11,000, and the APB inputs with 300 ps hold
+       uncertainty about 1,600, so 59,000 to 64,000 against about 50,000.
+     - The lines are budgeted. The ``pclk`` domain is kept to the handshake,
+       macro clock pins hang on the register tree and delay cells are allowed
+       for hold. NMON is set from the first synthesis, and the planned size
+       is corrected if still off.
+     - Cell counts at first synthesis and after placement in the run table
+       (planned, first synthesis)
+   * - DR-9
+     - Serious
+     - The parity check between T4 and T5 does not fit. Clock-to-Q, wire, 6:1
+       select, XOR tree, fan-out, substitution and setup add to 847 ps, and to
+       916 ps with OCV and uncertainty, against 914 ps. A 264-bit crossbar
+       also has no room for the parity bits.
+     - Parity is checked as the beat leaves the buffer (T3 to T4), and one
+       error flag crosses a 265-bit crossbar.
+     - Placed timing at SS for both stages (sign-off timing, from the first
+       placement), ``+test=parity`` (error blocks on the right egress)
+   * - DR-10
+     - Serious
+     - The IR budget has no margin. At 1.25 times full load (about 126 mW on
+       57,000 um2, 2.2 W/mm2) with one bump per rail every 4,608 um2, the
+       kit's measured cases scale to 2.5 to 3.3% against 3%.
+     - Wide M8 and M9 meshes at a tight pitch, via stacks on all four sides
+       of the keep-out, bumps modelled as source points on the M9 straps
+       under their pads, IR analysed on the first placed design.
+     - Early IR run on the placed design (planned), sign-off ``ir`` check
+       (planned at the first full pass), full-load IR map
+   * - DR-11
+     - Minor
+     - The pipeline table charged the wire from the middle band to the buffer
+       to the stage after the request register and counted six edges.
+     - The wire is in T1 to T2, the grant is registered at the buffer, and
+       the crossbar sits between T4 and T5, five edges in all.
+     - Every run checks the five-cycle latency against the model
+   * - DR-12
+     - Minor
+     - Changing one queue's region stopped both of its ports, about three
+       frames of every client on them.
+     - Per-queue enables.
+     - ``+test=queue_change`` (one queue added and one removed while the
+       others keep every beat)
+   * - DR-13
+     - Minor
+     - The reason given for the 17-bit stamp was wrong, since 15 bits cover
+       28,672 cycles. A beat left in an ungranted queue past 131,071 cycles
+       is judged modulo 2^17.
+     - Reason corrected, and the limitation is stated in the specification.
+     - No test. Listed under the specification's known limitations.
+   * - DR-14
+     - Minor
+     - The four-entry FIFO had no spare entry when a beat must wait one more
+       edge after capture (backlog of four in the plan's search).
+     - The backlog search is repeated for the RTL's write timing before the
+       depth is frozen, and an overflow is dropped and counted.
+     - model/backlog_search.py, ``+test=overflow`` (an illegal table
+       overflows and is counted)
+
+Second review
+-------------
+
+A second review found six more cases by reading the plan and the requirements.
+Nothing was run for them, and the cycle counts in them were worked by hand. All
+six held for the plan. Each is now designed in, with the outcome specified in
+Manosque-XSW interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 36 26 22
+
+   * - ID
+     - Severity
+     - Case
+     - Outcome
+     - Covered by
+   * - R2-1
+     - Serious
+     - The 40-read limit at a table swap. Counted per table, it lets table A
+       grant ingress 0 two slots in three over slots 52 to 111 and table B
+       the same over slots 0 to 59. For 120 cycles the buffer then has one
+       free cycle in three against five arrivals in 14, and a beat is dropped
+       near cycle 107. Counted over any 112 slots across the seam, it forbids
+       moving a 100G port's grant from slot 5 to slot 4.
+     - Per ingress, at most two reads in any three slots and nine in any 14,
+       cyclic and across every seam, and 40 per table (interface, Traffic
+       rules). The backlog search covers two tables and their seam.
+     - model/backlog_search.py, the model's table rule check,
+       ``+test=overflow``
+   * - R2-2
+     - Serious
+     - An APB reset during a write. The core took address and data straight
+       from the pins, two to three core cycles after the request. When
+       ``presetn`` falls just after the request rises, the master clears its
+       pins and the core writes a wrong value or a wrong register. A bench
+       that holds the pins through ``presetn`` passes.
+     - Address, data and direction are held in ``pclk`` flops that
+       ``presetn`` does not reset, from before the request until the
+       acknowledge is low again. The access completes as presented.
+     - ``+test=reset``, with the APB pins cleared together with ``presetn``
+   * - R2-3
+     - Serious
+     - A table write while a swap is pending lands in the bank about to go
+       live, so one frame and every later one mixes two tables. Tests that
+       wait a frame after each swap pass.
+     - A pending state, visible in ``TABLE_STATUS``, that lasts through the
+       boundary cycle. Table writes are rejected with ``apb_pslverr`` and
+       leave both banks unchanged.
+     - ``+test=swap``
+   * - R2-4
+     - Serious
+     - A queue disabled with ten beats of client A and enabled again for
+       client B on the same route and region sends A's beats as B's. B runs
+       at its granted rate, so the backlog never drains and a 5G client keeps
+       about 560 extra cycles of residence. Tests that rewrite the region
+       before enabling pass.
+     - Clearing a queue's enable empties it, staged beats included, so an
+       enabled queue always starts empty.
+     - ``+test=queue_change``
+   * - R2-5
+     - Serious
+     - With one 5G client in slots 10 and 66, slot 0 has no beats, and an
+       ``egr_sof`` flop gated by the grant valids never rises. Downstream
+       cannot tell slot 10 from slot 66. The full-load table grants every slot
+       and hides it.
+     - ``egr_sof`` pulses in slot 0's output cycle of every frame while a
+       table is valid, whatever the grants, and its flops have an enable
+       independent of the grant valids.
+     - ``+test=swap`` (a table whose slot 0 has no grant)
+   * - R2-6
+     - Serious
+     - BIST started with beats queued and a table active zeroes every macro
+       but leaves pointers and grant flags as they were. Traffic then stops
+       behind a bank marked loaded, or zeroed entries leave with sync header
+       00, which even parity would pass. Tests that run BIST straight after
+       reset pass.
+     - A start is accepted only with every port disabled and the read
+       pipeline and staging FIFOs empty. It empties all queues, marks the
+       table invalid and clears swap pending. Parity is odd.
+     - ``+test=bist`` (refused while a port is enabled, table invalid and
+       queues empty afterwards)
