@@ -159,9 +159,10 @@ act directly.
        in the core with the address, data and direction that the host
        presented, and its response is dropped.
    * - ``presetn`` released
-     - The bridge takes a new access two ``pclk`` edges after ``presetn``
-       rises, once the core has finished any access of the previous request.
-       Until then it holds ``apb_pready`` low.
+     - The bridge takes a new access at the fourth ``pclk`` edge after its
+       synchronized reset is released, and only once the core has finished
+       any access of the previous request. An access started earlier waits
+       with ``apb_pready`` low.
 
 An access that is still waiting for the core when ``rst_n`` falls ends with
 ``apb_pslverr``, and the core does not execute it.
@@ -461,7 +462,8 @@ write is rejected. An accepted start
 - marks the slot table invalid and clears swap pending, and
 - clears ``BIST_STATUS``.
 
-BIST then runs for 2,580 cycles or less. Each macro whose test reads a wrong
+BIST then runs for 2,564 cycles: done rises at the 2,564th edge after the
+edge that takes the start. Each macro whose test reads a wrong
 value sets its fail flag. At the end, done is set and every macro holds
 zeros. Software must load a table and swap before traffic resumes. The fail
 flags are numbered: 0 to 5 payload memories of ports 0 to 5, 6 to 11 sideband
