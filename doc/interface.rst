@@ -469,6 +469,37 @@ zeros. Software must load a table and swap before traffic resumes. The fail
 flags are numbered: 0 to 5 payload memories of ports 0 to 5, 6 to 11 sideband
 memories of ports 0 to 5, 12 and 13 slot-table banks 0 and 1.
 
+Register details
+----------------
+
+- An APB access is executed in the core three ``clk`` edges after its
+  synchronized request (four for a table read). Swap pending, BIST busy, the
+  queue enables and the pipeline state are taken one edge before that.
+- A write of 0 to ``TABLE_CTRL`` or ``BIST_CTRL`` is accepted and does
+  nothing (``TABLE_CTRL`` is still rejected during BIST).
+- ``QUEUE_REGION`` with a size above 256 is rejected.
+- ``TABLE_LO`` writes go to one staging register shared by all entries, which
+  resets to zero. ``TABLE_HI[S]`` stores that register and its own word into
+  entry S. Reads of the table during BIST return zero without an error.
+- An entry counts as granting only once it has been written through
+  ``TABLE_HI`` since the last core reset or BIST start. An entry not written
+  since then is never read, whatever the macro holds, and reads back
+  undefined.
+- Bank 0 is active after reset, so the first table is written into bank 1.
+  A BIST start keeps the active bank number.
+- A beat dropped for its destination or a disabled queue counts only in
+  ``DROP_CNT``. One beat can set both its overflow and region-full status
+  bits, and it counts once.
+- In the W1C status registers a new event wins over a clearing write in the
+  same cycle. In ``PERR_INJECT`` an APB write wins over the self-clear in the
+  same cycle, and only a beat that is stored uses up the bit.
+- ``DROP_CNT`` counts at edge t+2 of the dropped beat and ``PERR_CNT`` at T5.
+- With every port disabled the table is not read and every ``egrN_valid``
+  stays low, but ``egr_sof`` still pulses while the table is valid.
+- For the BIST start, a staging FIFO is empty only if its ingress register
+  holds no beat either, and the read pipeline is empty when no table read
+  was made in the last six edges.
+
 Outcomes of requests that meet
 ------------------------------
 
