@@ -1,0 +1,16 @@
+# Tools of each step, included by the top Makefile
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+EQUIV_TOOL ?= eqcheck
+
+# Synthesis: the script takes the output folder, the constraints, the top and the RTL files
+SYNTH_THREADS ?= 8
+SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl
+
+# Layout stages: one script each, OpenROAD Tcl
+PNR_THREADS ?= 8
+LAYOUT = $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit
+
+# Equivalence of a netlist with the RTL
+EQUIV = tools/equivalence.sh
