@@ -23,25 +23,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9142857, "target_ns": 0.9142857},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.9142857,
+      "target_ns": 0.9142857
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "xsw_tb",
-    "files": ["model/xsw_model.sv", "tb/xsw_tb_pkg.sv", "tb/xsw_tb.sv"],
+    "files": [
+      "model/xsw_model.sv",
+      "tb/xsw_tb_pkg.sv",
+      "tb/xsw_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=idle", "+test=two_port"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=two_port"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/xsw_model.sv",
-  "macros": ["fakeram7_256x256", "fakeram7_256x34", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_256x34",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_port_gbps", "claimed": 100.0},
-  "lineage": {"kind": "own", "documents": ["Terabit Switching: A Survey of Techniques and Current Products"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_gbps",
+    "claimed": 100.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Terabit Switching: A Survey of Techniques and Current Products"
+    ]
+  }
 }

@@ -1,0 +1,8 @@
+# Both clocks run at 100 MHz while the chains shift
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 300 [get_clocks pclk]

@@ -1,0 +1,216 @@
+# Floorplan: outline, macros, keep-out, pins and taps
+source [file join [file dirname [info script]] common.tcl]
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach macro $macro_masters { read_lef $platform_dir/lef/$macro.lef }
+read_libraries
+read_verilog $::env(FLOW_NETLIST)
+link_design xsw
+read_timing
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {$value / double($::dbu)} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+
+# Outline from the synthesized area
+# The core holds the cells, the area that the scan flops will add and the macros at the
+# target utilization, in a rectangle twice as tall as wide.
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    regexp {^([A-Za-z0-9]+)_ASAP7_75t_(\w+)$} [$master getName] -> base vt
+    if {[info exists base] && [dict exists $scan_twins $base]} {
+        set twin [$db findMaster [dict get $scan_twins $base]_ASAP7_75t_$vt]
+        set scan_growth [expr {$scan_growth + [um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
+    }
+    unset -nocomplain base
+}
+set core_target [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
+set a $aspect
+set m $die_margin
+set width [expr {(2*$m*(1+$a) + sqrt(4*$m*$m*(1+$a)*(1+$a) - 4*$a*(4*$m*$m - $core_target))) / (2*$a)}]
+set width [expr {ceil($width / (2 * $site_width)) * 2 * $site_width}]
+set height [expr {round($a * $width * 1000) / 1000.0}]
+puts [format "Outline: cells %.1f um2 + scan flops %.1f um2 + macros %.1f um2 = %.1f um2" \
+          $cell_area $scan_growth $macro_area [expr {$cell_area + $scan_growth + $macro_area}]]
+puts [format "Outline: at %.0f%% the core needs %.1f um2; die %.3f x %.3f um, core inset %.2f um" \
+          [expr {100 * $utilization}] $core_target $width $height $m]
+
+initialize_floorplan -site $site -die_area [list 0 0 $width $height] \
+    -core_area [list $m $m [expr {$width - $m}] [expr {$height - $m}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_layers
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+puts [format "Outline: core %.3f x %.3f um = %.1f um2, utilization %.1f%%" $core_width $core_height \
+          [expr {$core_width * $core_height}] \
+          [expr {100 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
+
+# Macros by master and port index
+proc find_macro {master pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set name [string map {\\ {} / .} [$inst getName]]
+        if {[regexp $pattern $name -> index]} { dict set found $index $inst }
+    }
+    return $found
+}
+set payloads [find_macro fakeram7_256x256 {^g_port\[(\d)\]\.u_buffer\.u_payload\.u_ram$}]
+set sidebands [find_macro fakeram7_256x34 {^g_port\[(\d)\]\.u_buffer\.u_sideband\.u_ram$}]
+set banks [find_macro fakeregfile_128x64 {^u_slot_table\.u_bank(\d)\.u_ram$}]
+if {[dict size $payloads] != 6 || [dict size $sidebands] != 6 || [dict size $banks] != 2} {
+    error "floorplan: found [dict size $payloads] payload, [dict size $sidebands] sideband and [dict size $banks] slot-table macros, expected 6, 6 and 2"
+}
+
+proc place {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+}
+
+# Buffer groups
+# In each group the first stack faces west, the second stands back to back with it facing
+# east, and the third faces west across the channel. The north group mirrors the south one.
+set payload_master [[dict get $payloads 0] getMaster]
+set sideband_master [[dict get $sidebands 0] getMaster]
+set stack_width [um [$payload_master getWidth]]
+set payload_height [um [$payload_master getHeight]]
+set sideband_width [um [$sideband_master getWidth]]
+set sideband_height [um [$sideband_master getHeight]]
+# The width left beside the stacks and the channel is shared between the west strip, which
+# holds ingress logic, and the east strip. Rows narrower than 14 um beside a macro get no taps.
+set spare [expr {$core_width - 3 * $stack_width - $stack_channel}]
+set west_strip [expr {round($west_share * $spare / $site_width) * $site_width}]
+set east_strip [expr {$spare - $west_strip}]
+set stack_x [list [expr {$core_x0 + $west_strip}]]
+lappend stack_x [expr {[lindex $stack_x 0] + $stack_width}]
+lappend stack_x [expr {[lindex $stack_x 1] + $stack_width + $stack_channel}]
+puts [format "Floorplan: west strip %.2f um, stacks at x %s, east strip %.2f um" $west_strip $stack_x $east_strip]
+if {min($west_strip, $east_strip) < 14.0} { error "floorplan: a strip beside the stacks is under 14 um wide" }
+if {$payload_height + $sideband_height > $group_height * $core_height} {
+    puts [format "Warning: floorplan: the stacks reach %.1f um into the middle band" \
+              [expr {$payload_height + $sideband_height - $group_height * $core_height}]]
+}
+
+foreach port {0 1 2 3 4 5} {
+    set stack [expr {$port % 3}]
+    set north [expr {$port >= 3}]
+    set faces_east [expr {$stack == 1}]
+    set x [lindex $stack_x $stack]
+    set orient [lindex {{R0 MY} {MX R180}} $north $faces_east]
+    set sideband_x [expr {$faces_east ? $x + $stack_width - $sideband_width : $x}]
+    if {$north} {
+        # One M4 pitch lower, so that snapping the pins onto tracks keeps the macro in the core
+        set payload_y [expr {$core_y1 - $payload_height - 0.048}]
+        set sideband_y [expr {$payload_y - $sideband_height}]
+    } else {
+        set payload_y $core_y0
+        set sideband_y [expr {$core_y0 + $payload_height}]
+    }
+    place [dict get $payloads $port] $x $payload_y $orient
+    place [dict get $sidebands $port] $sideband_x $sideband_y $orient
+}
+
+# Keep-out for the thermal monitor
+set keepout_x [expr {$core_x1 - $keepout_from_east * $core_width}]
+set keepout_y [expr {($core_y0 + $core_y1) / 2}]
+set half [expr {$keepout_size / 2}]
+set keepout [list [expr {$keepout_x - $half}] [expr {$keepout_y - $half}] \
+                  [expr {$keepout_x + $half}] [expr {$keepout_y + $half}]]
+puts [format "Floorplan: keep-out %.3f %.3f %.3f %.3f" {*}$keepout]
+
+# Slot tables in the middle band, west of the keep-out, pins facing east
+set bank_master [[dict get $banks 0] getMaster]
+set bank_width [um [$bank_master getWidth]]
+set bank_height [um [$bank_master getHeight]]
+set bank_x [expr {($core_x0 + $west_strip + [lindex $keepout 0]) / 2 - $bank_width / 2}]
+place [dict get $banks 0] $bank_x [expr {$keepout_y - $bank_height}] MY
+place [dict get $banks 1] $bank_x $keepout_y MY
+
+foreach inst [concat [dict values $payloads] [dict values $sidebands] [dict values $banks]] {
+    $inst setPlacementStatus FIRM
+}
+
+# No cells, no wiring below M8 and no vias in the keep-out
+lassign [lmap value $keepout { dbu $value }] keepout_x0 keepout_y0 keepout_x1 keepout_y1
+odb::dbBlockage_create $block $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
+foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
+    odb::dbObstruction_create $block [[$db getTech] findLayer $layer] $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
+}
+set keepout_file [open $results/keepout.txt w]
+puts $keepout_file $keepout
+close $keepout_file
+
+# Pins
+# Ingress ports 0 to 2 take the south half of the west edge and 3 to 5 the north half, each
+# port a sixth of the edge beside its own buffer stack. Egress spreads over the middle of the
+# east edge, and the rest stands on the north edge.
+proc pin_names {pattern} {
+    lmap term [$::block getBTerms] {
+        set name [$term getName]
+        if {![string match $pattern $name]} continue
+        set name
+    }
+}
+set sixth [expr {$height / 6}]
+foreach port {0 1 2 3 4 5} {
+    set slot [expr {$port < 3 ? $port : 8 - $port}]
+    set y0 [expr {$slot * $sixth + 1}]
+    set y1 [expr {($slot + 1) * $sixth - 1}]
+    set_io_pin_constraint -pin_names [pin_names ing${port}_*] -region left:$y0-$y1
+}
+set egress_y0 [expr {$height / 2 - $egress_span / 2}]
+set egress_y1 [expr {$height / 2 + $egress_span / 2}]
+set_io_pin_constraint -pin_names [pin_names egr*] -region right:$egress_y0-$egress_y1
+set north_pins {}
+foreach pattern {clk rst_n pclk presetn apb_* scan_* test_mode} {
+    lappend north_pins {*}[pin_names $pattern]
+}
+set_io_pin_constraint -pin_names $north_pins -region top:*
+place_pins -hor_layers $ingress_layers -ver_layers $north_layer -min_distance 1 -min_distance_in_tracks
+
+# Rows stop at the keep-out
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keepout_y0 || [$box yMin] >= $keepout_y1 || [$box xMax] <= $keepout_x0 || [$box xMin] >= $keepout_x1} continue
+    set name [$row getName]
+    set row_site [$row getSite]
+    set orient [$row getOrient]
+    set step [$row getSpacing]
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    set row_y [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($keepout_x0 - $row_x0) / $step}]
+    set east_start [expr {$row_x0 + int(ceil(double($keepout_x1 - $row_x0) / $step)) * $step}]
+    set east_sites [expr {($row_x1 - $east_start) / $step}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $row_site $row_x0 $row_y $orient HORIZONTAL $west_sites $step
+    }
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $row_site $east_start $row_y $orient HORIZONTAL $east_sites $step
+    }
+}
+
+# Taps, with rows cut around the macros
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+report_design_area
+save_stage floorplan

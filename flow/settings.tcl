@@ -1,0 +1,95 @@
+# Layout settings of xsw, by stage
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_masters {fakeram7_256x256 fakeram7_256x34 fakeregfile_128x64}
+set site asap7sc7p5t
+set site_width 0.054
+
+# Corners: LVT and SLVT cells, RVT for the port driver and the instantiated clock gate,
+# SRAM views last
+proc corner_libs {corner} {
+    global lib_dir macro_masters
+    set files {}
+    foreach vt {LVT SLVT} {
+        lappend files {*}[lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${corner}_nldm_*.lib.gz]]
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
+    foreach macro $macro_masters { lappend files $lib_dir/$macro.lib }
+    return $files
+}
+set corners {slow SS fast FF}
+set dont_use_cells {*_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# Routing: signals on M2 to M7, M8 and M9 carry the grid only
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set top_supply_layer M9
+
+# Floorplan
+set utilization 0.50
+set aspect 2.0
+set die_margin 1.08
+set west_share 0.5
+set stack_channel 30.0
+set group_height 0.38
+set keepout_size 24.0
+set keepout_from_east [expr {1.0 / 3}]
+set macro_halo 1.08
+set ingress_layers {M4 M6}
+set egress_layers {M4 M6}
+set egress_span 150.0
+set north_layer M5
+
+# Scan flops that replace the plain ones, by drive
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 20
+
+# Power grid (um)
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 6.0
+set m9_width 1.6
+set m9_pitch 6.0
+set bump_pitch 48.0
+set bump_size 16.0
+set supply_volts 0.70
+
+# Global placement
+set place_density 0.55
+
+# Global route
+set route_adjustment 0.25
+
+# Repair
+set setup_margin 0
+set max_utilization 80
+
+# Scan chains, stitched by location after global placement once that stage exists
+set scan_chain_count 16
+set scan_stitch_stage ""
+
+# Static IR at full load: cells share the estimate by their power at a uniform input
+# activity, macros take the specification's figures at full access
+set full_load_cell_mw 60.0
+set ir_input_activity 0.25
+set macro_mw {fakeram7_256x256 5.0 fakeram7_256x34 1.5 fakeregfile_128x64 1.0}
+set upper_layer_resistance 0.01
+set ir_limit_pct 2.4

@@ -1,0 +1,332 @@
+# Floorplan and scan targets of a placed DEF: CHECK_DEF=placed.def openroad -exit scripts/check_floorplan.tcl
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : ""}]
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+# Targets of the plan
+set target_aspect 2.0
+set target_utilization 0.50
+set target_keepout_size 24.0
+set target_keepout_from_east [expr {1.0 / 3}]
+set target_group_height 0.38
+set target_egress_span 150.0
+set target_side_layers {M4 M6}
+set target_north_layer M5
+set target_chains 16
+
+set failures 0
+proc verdict {ok rule text} {
+    puts [format "%-4s %-22s %s" [expr {$ok ? "ok" : "FAIL"}] $rule $text]
+    if {!$ok} { incr ::failures }
+}
+
+if {![file exists $def_file]} {
+    puts "FAIL placed design      $def_file is missing"
+    puts "CHECK FAIL"
+    exit 1
+}
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach macro $macro_masters { read_lef $platform_dir/lef/$macro.lef }
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {$value / double($::dbu)} }
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_x0 [$die xMin]
+set die_x1 [$die xMax]
+set die_y0 [$die yMin]
+set die_y1 [$die yMax]
+
+# Outline
+set aspect_found [expr {double([$die dy]) / [$die dx]}]
+verdict [expr {abs($aspect_found - $target_aspect) <= 0.01 * $target_aspect}] outline \
+    [format "die %.3f x %.3f um, height %.4f times the width (%.1f wanted, 1%% allowed)" \
+         [um [$die dx]] [um [$die dy]] $aspect_found $target_aspect]
+
+# Utilization: cells, taps and macros over the core, as placed
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} continue
+    if {![$inst isPlaced]} { incr unplaced }
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set share [expr {$used / $core_area}]
+verdict [expr {$share >= $target_utilization - 0.05 && $share <= $target_utilization + 0.08}] utilization \
+    [format "%.1f%% of the %.0f um2 core (%.0f%% wanted: -5 to +8 points after repair)" \
+         [expr {100 * $share}] $core_area [expr {100 * $target_utilization}]]
+verdict [expr {$unplaced == 0}] placed "$unplaced instances unplaced"
+
+# Keep-out, worked out again from the core and the settings
+set core_x0 [um [$core xMin]]
+set core_x1 [um [$core xMax]]
+set core_y0 [um [$core yMin]]
+set core_y1 [um [$core yMax]]
+set centre_x [expr {$core_x1 - $target_keepout_from_east * ($core_x1 - $core_x0)}]
+set centre_y [expr {($core_y0 + $core_y1) / 2}]
+set half [expr {$target_keepout_size / 2}]
+set keepout_box [list [expr {round(($centre_x - $half) * $dbu)}] [expr {round(($centre_y - $half) * $dbu)}] \
+                      [expr {round(($centre_x + $half) * $dbu)}] [expr {round(($centre_y + $half) * $dbu)}]]
+lassign $keepout_box ko_x0 ko_y0 ko_x1 ko_y1
+proc inside_keepout {box} {
+    expr {[$box xMax] > $::ko_x0 && [$box xMin] < $::ko_x1 && [$box yMax] > $::ko_y0 && [$box yMin] < $::ko_y1}
+}
+proc covers_keepout {box} {
+    expr {[$box xMin] <= $::ko_x0 && [$box xMax] >= $::ko_x1 && [$box yMin] <= $::ko_y0 && [$box yMax] >= $::ko_y1}
+}
+set cells_in 0
+foreach inst [$block getInsts] {
+    if {[inside_keepout [$inst getBBox]]} { incr cells_in }
+}
+verdict [expr {$cells_in == 0}] keepout-cells \
+    [format "%d instances in the keep-out %.2f %.2f %.2f %.2f" $cells_in {*}[lmap value $keepout_box { um $value }]]
+set blocked 0
+foreach blockage [$block getBlockages] {
+    if {[covers_keepout [$blockage getBBox]]} { set blocked 1 }
+}
+verdict $blocked keepout-placement "a placement blockage covers the keep-out"
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[covers_keepout $box]} { lappend obstructed [[$box getTechLayer] getName] }
+}
+set missing {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} { if {$layer ni $obstructed} { lappend missing $layer } }
+verdict [expr {![llength $missing]}] keepout-routing "routing blockages cover it on M1 to M7[expr {[llength $missing] ? ", missing on $missing" : ""}]"
+set wires_in {}
+foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![inside_keepout $box]} continue
+            if {[$box isVia]} {
+                lappend wires_in [format "%s via at %.2f %.2f" [$net getName] [um [$box xMin]] [um [$box yMin]]]
+            } elseif {[[$box getTechLayer] getRoutingLevel] < 8} {
+                lappend wires_in "[$net getName] [[$box getTechLayer] getName]"
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [inside_keepout [$wire getBBox]]} { lappend wires_in "[$net getName] signal wire" }
+}
+verdict [expr {![llength $wires_in]}] keepout-grid \
+    "[llength $wires_in] supply shapes below M8 or vias in the keep-out[expr {[llength $wires_in] ? ", such as [lindex $wires_in 0]" : ""}]"
+
+# Pin sides and layers
+set die_mid [expr {($die_y0 + $die_y1) / 2.0}]
+set egress_low [expr {$die_mid - $target_egress_span / 2 * $dbu}]
+set egress_high [expr {$die_mid + $target_egress_span / 2 * $dbu}]
+set pin_faults {}
+set pin_count 0
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} continue
+    incr pin_count
+    set boxes {}
+    foreach pin [$term getBPins] { lappend boxes {*}[$pin getBoxes] }
+    if {![llength $boxes]} { lappend pin_faults "$name has no pin shape"; continue }
+    foreach box $boxes {
+        set layer [[$box getTechLayer] getName]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set edge [expr {[$box xMin] == $die_x0 ? "west" : [$box xMax] == $die_x1 ? "east" :
+                        [$box yMax] == $die_y1 ? "north" : [$box yMin] == $die_y0 ? "south" : "inside"}]
+        if {[regexp {^ing(\d)_} $name -> port]} {
+            set half [expr {$y < $die_mid ? "south" : "north"}]
+            set wanted_half [expr {$port < 3 ? "south" : "north"}]
+            if {$edge ne "west" || $layer ni $target_side_layers || $half ne $wanted_half} {
+                lappend pin_faults "$name on the $edge edge, $layer, $half half"
+            }
+        } elseif {[string match egr* $name]} {
+            if {$edge ne "east" || $layer ni $target_side_layers || $y < $egress_low || $y > $egress_high} {
+                lappend pin_faults [format "%s on the %s edge, %s, y %.2f" $name $edge $layer [um $y]]
+            }
+        } elseif {[regexp {^(apb_|scan_|test_mode$|clk$|rst_n$|pclk$|presetn$)} $name]} {
+            if {$edge ne "north" || $layer ne $target_north_layer} { lappend pin_faults "$name on the $edge edge, $layer" }
+        } else {
+            lappend pin_faults "$name is no port of the plan"
+        }
+    }
+}
+verdict [expr {![llength $pin_faults]}] pins \
+    "$pin_count ports, [llength $pin_faults] off their side or layer[expr {[llength $pin_faults] ? ", such as [lrange $pin_faults 0 2]" : ""}]"
+
+# Macros: orientation, facing and stacking
+proc facing {orient} { expr {$orient in {R0 MX} ? "west" : $orient in {MY R180} ? "east" : "turned"} }
+proc macro_name {inst} { string map {\\ {} / .} [$inst getName] }
+set payloads {}
+set sidebands {}
+set banks {}
+set macro_faults {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $macro_masters} continue
+    set name [macro_name $inst]
+    if {[$inst getOrient] ni {R0 MY MX R180}} { lappend macro_faults "$name turned [$inst getOrient]" }
+    if {[regexp {^g_port\[(\d)\]\.u_buffer\.u_payload\.u_ram$} $name -> port]} { dict set payloads $port $inst
+    } elseif {[regexp {^g_port\[(\d)\]\.u_buffer\.u_sideband\.u_ram$} $name -> port]} { dict set sidebands $port $inst
+    } elseif {[regexp {^u_slot_table\.u_bank(\d)\.u_ram$} $name -> bank]} { dict set banks $bank $inst
+    } else { lappend macro_faults "$name is no macro of the plan" }
+}
+set core_height [expr {$core_y1 - $core_y0}]
+set south_top [expr {($core_y0 + $target_group_height * $core_height + 2.5) * $dbu}]
+set north_bottom [expr {($core_y1 - $target_group_height * $core_height - 2.5) * $dbu}]
+set tolerance [expr {round(0.1 * $dbu)}]
+foreach port {0 1 2 3 4 5} {
+    if {![dict exists $payloads $port] || ![dict exists $sidebands $port]} {
+        lappend macro_faults "buffer $port lacks a macro"
+        continue
+    }
+    set payload [dict get $payloads $port]
+    set sideband [dict get $sidebands $port]
+    set north [expr {$port >= 3}]
+    set wanted [expr {$port % 3 == 1 ? "east" : "west"}]
+    set top [$payload getBBox]
+    set side [$sideband getBBox]
+    foreach inst [list $payload $sideband] {
+        if {[facing [$inst getOrient]] ne $wanted} { lappend macro_faults "[macro_name $inst] faces [facing [$inst getOrient]]" }
+    }
+    if {[$payload getOrient] ne [$sideband getOrient]} { lappend macro_faults "buffer $port: sideband and payload turned apart" }
+    set pin_edge_apart [expr {$wanted eq "west" ? abs([$side xMin] - [$top xMin]) : abs([$side xMax] - [$top xMax])}]
+    if {$pin_edge_apart > $tolerance} { lappend macro_faults "buffer $port: sideband off the payload's pin edge" }
+    set gap [expr {$north ? abs([$top yMin] - [$side yMax]) : abs([$side yMin] - [$top yMax])}]
+    if {$gap > $tolerance} { lappend macro_faults "buffer $port: sideband not stacked on the payload" }
+    if {$north && min([$top yMin], [$side yMin]) < $north_bottom} { lappend macro_faults "buffer $port below the north group" }
+    if {!$north && max([$top yMax], [$side yMax]) > $south_top} { lappend macro_faults "buffer $port above the south group" }
+}
+set band_low [expr {($core_y0 + $target_group_height * $core_height) * $dbu}]
+set band_high [expr {($core_y1 - $target_group_height * $core_height) * $dbu}]
+foreach bank {0 1} {
+    if {![dict exists $banks $bank]} { lappend macro_faults "slot-table bank $bank missing"; continue }
+    set inst [dict get $banks $bank]
+    set box [$inst getBBox]
+    if {[facing [$inst getOrient]] ne "east"} { lappend macro_faults "[macro_name $inst] faces [facing [$inst getOrient]]" }
+    if {[$box yMin] < $band_low || [$box yMax] > $band_high} { lappend macro_faults "[macro_name $inst] outside the middle band" }
+    if {[$box xMax] > $ko_x0} { lappend macro_faults "[macro_name $inst] not west of the keep-out" }
+}
+verdict [expr {![llength $macro_faults]}] macros \
+    "[expr {[dict size $payloads] + [dict size $sidebands] + [dict size $banks]}] macros[expr {[llength $macro_faults] ? ": [join [lrange $macro_faults 0 3] {; }]" : " placed and turned as planned"}]"
+
+# Flow settings against the targets
+set setting_faults {}
+foreach {name target} [list aspect $target_aspect utilization $target_utilization keepout_size $target_keepout_size \
+                           keepout_from_east $target_keepout_from_east group_height $target_group_height \
+                           egress_span $target_egress_span north_layer $target_north_layer scan_chain_count $target_chains] {
+    set value [set $name]
+    if {[string is double -strict $target] ? abs($value - $target) > 1e-6 : $value ne $target} { lappend setting_faults "$name $value" }
+}
+foreach name {ingress_layers egress_layers} {
+    if {[lsort [set $name]] ne [lsort $target_side_layers]} { lappend setting_faults "$name [set $name]" }
+}
+verdict [expr {![llength $setting_faults]}] settings \
+    "[expr {[llength $setting_faults] ? "off target: [join $setting_faults {, }]" : "outline, keep-out, pin layers and chains as planned"}]"
+
+# Routing layers: signals up to M7, M8 and M9 for the supplies alone
+set tech [[ord::get_db] getTech]
+set top_signal_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set settings_ok [expr {$top_signal_layer eq "M7" && $top_supply_layer eq "M9" &&
+                       [[$tech findLayer [lindex [split $signal_layers -] end]] getRoutingLevel] <= $top_signal_level &&
+                       [[$tech findLayer [lindex [split $clock_layers -] end]] getRoutingLevel] <= $top_signal_level}]
+verdict $settings_ok layer-settings "signals $signal_layers, clocks $clock_layers, supplies up to $top_supply_layer"
+set layer_faults {}
+foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || $supply} continue
+            if {[[$box getTechLayer] getRoutingLevel] > $top_signal_level} { lappend layer_faults "[$net getName] on [[$box getTechLayer] getName]" }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != 11} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal_level} {
+            lappend layer_faults "[$net getName] on [$layer getName]"
+            break
+        }
+    }
+}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_signal_level} { lappend layer_faults "pin [$term getName] on [[$box getTechLayer] getName]" }
+        }
+    }
+}
+verdict [expr {![llength $layer_faults]}] layers \
+    "[llength $layer_faults] signal shapes above $top_signal_layer[expr {[llength $layer_faults] ? ", such as [lindex $layer_faults 0]" : ""}]"
+
+# Scan: every flop with a scan twin swapped, SE reached from scan_en
+set plain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} { lappend scan_flops $inst
+    } elseif {[regexp {^DFF(HQ|LQ)} $master]} { lappend plain "[$inst getName] $master" }
+}
+verdict [expr {![llength $plain] && [llength $scan_flops]}] scan-flops \
+    "[llength $scan_flops] scan flops, [llength $plain] plain flops with a scan twin[expr {[llength $plain] ? ", such as [lindex $plain 0]" : ""}]"
+
+# The port that a pin's net comes from, through buffers and inverters, with the count of inversions
+proc source_port {iterm} {
+    set inversions 0
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach term [$net getBTerms] { if {[$term getIoType] eq "INPUT"} { return [list [$term getName] $inversions] } }
+        set driver ""
+        foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
+        if {$driver eq ""} break
+        set master [[[$driver getInst] getMaster] getName]
+        if {![regexp {^(BUF|INV|HB)} $master]} break
+        if {[string match INV* $master]} { incr inversions }
+        set input ""
+        foreach pin [[$driver getInst] getITerms] { if {[$pin isInputSignal]} { set input $pin } }
+        set net [$input getNet]
+    }
+    return {}
+}
+set enable_faults 0
+foreach inst $scan_flops {
+    lassign [source_port [$inst findITerm SE]] port inversions
+    if {$port ne "scan_en" || $inversions % 2} { incr enable_faults }
+}
+verdict [expr {$enable_faults == 0}] scan-enable "$enable_faults scan flops whose SE is not scan_en"
+
+# Chains, once the flow stitches them: scan_in[i] through SI and QN to scan_out[i]
+if {$scan_stitch_stage eq ""} {
+    puts [format "%-4s %-22s %s" skip scan-chains "not stitched yet: no stitching stage in the flow settings"]
+} else {
+    set chained 0
+    for {set chain 0} {$chain < $target_chains} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set length 0
+        set end ""
+        for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+            set next ""
+            foreach term [$net getBTerms] { if {[$term getName] eq "scan_out\[$chain\]"} { set end [$term getName] } }
+            if {$end ne ""} break
+            foreach pin [$net getITerms] {
+                set master [[[$pin getInst] getMaster] getName]
+                if {[string match SDFH* $master] && [[$pin getMTerm] getName] eq "SI"} { set next [[$pin getInst] findITerm QN]; incr length; break }
+                if {[regexp {^(BUF|INV|HB)} $master] && [$pin isInputSignal]} {
+                    foreach out [[$pin getInst] getITerms] { if {[$out isOutputSignal]} { set next $out } }
+                    break
+                }
+            }
+            if {$next eq ""} break
+            set net [$next getNet]
+        }
+        if {$end ne "" && $length > 0} { incr chained }
+        puts [format "     chain %2d: %d flops%s" $chain $length [expr {$end eq "" ? ", broken" : ""}]]
+    }
+    verdict [expr {$chained == $target_chains}] scan-chains "$chained of $target_chains chains run from scan_in to scan_out"
+}
+
+puts [expr {$failures ? "CHECK FAIL ($failures rules)" : "CHECK PASS"}]
+exit [expr {$failures ? 1 : 0}]
