@@ -1,6 +1,6 @@
 // Manosque-XSW six-port 66b block switch
 module xsw #(
-  parameter int NMON = 24
+  parameter int NMON = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
