@@ -60,7 +60,14 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=two_port"
+      "+test=two_port",
+      "+test=resets",
+      "+test=swap",
+      "+test=queues",
+      "+test=overflow",
+      "+test=parity",
+      "+test=bist",
+      "+test=monitors"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,1114 @@
+// Self-checking top-level testbench of xsw
+`timescale 1ns / 1ps
+
+module xsw_tb;
+
+  import xsw_model_pkg::*;
+  import xsw_tb_pkg::*;
+
+  // Clocks
+  real period_ns = 0.9142857;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // pclk starts at an unrelated phase, since the two clocks are asynchronous
+  initial begin
+    #3.1416;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // Pins
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic [5:0] ing_valid = '0;
+  logic [2:0] ing_dest[6];
+  logic [263:0] ing_data[6];
+  wire [5:0] ing_ready;
+  wire [5:0] egr_valid;
+  wire [263:0] egr_data[6];
+  wire egr_sof;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  xsw dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ing0_valid(ing_valid[0]), .ing0_dest(ing_dest[0]), .ing0_data(ing_data[0]), .ing0_ready(ing_ready[0]),
+    .ing1_valid(ing_valid[1]), .ing1_dest(ing_dest[1]), .ing1_data(ing_data[1]), .ing1_ready(ing_ready[1]),
+    .ing2_valid(ing_valid[2]), .ing2_dest(ing_dest[2]), .ing2_data(ing_data[2]), .ing2_ready(ing_ready[2]),
+    .ing3_valid(ing_valid[3]), .ing3_dest(ing_dest[3]), .ing3_data(ing_data[3]), .ing3_ready(ing_ready[3]),
+    .ing4_valid(ing_valid[4]), .ing4_dest(ing_dest[4]), .ing4_data(ing_data[4]), .ing4_ready(ing_ready[4]),
+    .ing5_valid(ing_valid[5]), .ing5_dest(ing_dest[5]), .ing5_data(ing_data[5]), .ing5_ready(ing_ready[5]),
+    .egr0_valid(egr_valid[0]), .egr0_data(egr_data[0]),
+    .egr1_valid(egr_valid[1]), .egr1_data(egr_data[1]),
+    .egr2_valid(egr_valid[2]), .egr2_data(egr_data[2]),
+    .egr3_valid(egr_valid[3]), .egr3_data(egr_data[3]),
+    .egr4_valid(egr_valid[4]), .egr4_data(egr_data[4]),
+    .egr5_valid(egr_valid[5]), .egr5_data(egr_data[5]),
+    .egr_sof(egr_sof),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  xsw_model model;
+  xsw_random random;
+  string test_name = "workload";
+  longint unsigned seed = 1;
+  bit failed = 1'b0;
+  int error_count = 0;
+
+  // Results
+  task automatic fail(string message);
+    if (!failed)
+      $display("BENCH FAIL");
+    failed = 1'b1;
+    error_count++;
+    $error("%s", message);
+  endtask
+
+  task automatic flush_model_errors();
+    while (model.errors.size() > 0)
+      fail(model.errors.pop_front());
+  endtask
+
+  task automatic check(bit condition, string message);
+    if (!condition)
+      fail(message);
+  endtask
+
+  // Watchdog
+  initial begin
+    #2_000_000;
+    fail($sformatf("watchdog: run %s still going at %0t", test_name, $time));
+    $finish;
+  end
+
+  // Cycle loop
+  longint edge_count = 0;
+  bit [5:0] drive_valid = '0;
+  bit [2:0] drive_dest[6];
+  logic [263:0] drive_data[6];
+  bit [5:0] ready_sample = '0;
+  bit src_on[6];
+  pattern_t src_pattern[6];
+  int src_dests[6][16];
+  int src_dest_count[6];
+  int src_turn[6];
+  bit [13:0] presented[6];
+
+  // Frame statistics from the pins
+  int frame_index = 0;
+  int frame_clients[6];
+  int frame_valid[6];
+  int frame_history_clients[6][64];
+  int frame_history_valid[6][64];
+  int frames_seen = 0;
+  bit history_restart = 1'b0;
+
+  // Sources never break the ingress rule, whatever their pattern
+  function automatic bit may_present(int p);
+    return !presented[p][0] && $countones(presented[p][12:0]) < 5;
+  endfunction
+
+  task automatic drive_next(longint n);
+    for (int p = 0; p < PORTS; p++) begin
+      drive_valid[p] = 1'b0;
+      if (src_on[p] && src_dest_count[p] > 0 && model.r_edge >= 0
+          && src_pattern[p][model.slot_in_cycle(n)] && may_present(p)) begin
+        drive_valid[p] = 1'b1;
+        drive_dest[p] = 3'(src_dests[p][src_turn[p] % src_dest_count[p]]);
+        src_turn[p]++;
+        drive_data[p] = random.beat();
+        if ($test$plusargs("trace"))
+          $display("TRACE edge %0d port %0d dest %0d low word %h", n, p, drive_dest[p], drive_data[p][63:0]);
+      end
+      presented[p] = {presented[p][12:0], drive_valid[p]};
+      ing_valid[p] = drive_valid[p];
+      ing_dest[p] = drive_dest[p];
+      ing_data[p] = drive_data[p];
+    end
+  endtask
+
+  task automatic frame_stats();
+    if (egr_sof) begin
+      if (history_restart) begin
+        frames_seen = 0;
+        history_restart = 1'b0;
+      end else if (frame_index > 0 && frames_seen < 64) begin
+        for (int e = 0; e < PORTS; e++) begin
+          frame_history_clients[e][frames_seen] = frame_clients[e];
+          frame_history_valid[e][frames_seen] = frame_valid[e];
+        end
+        frames_seen++;
+      end
+      frame_index++;
+      for (int e = 0; e < PORTS; e++) begin
+        frame_clients[e] = 0;
+        frame_valid[e] = 0;
+      end
+    end
+    for (int e = 0; e < PORTS; e++)
+      if (egr_valid[e]) begin
+        frame_valid[e]++;
+        if (egr_data[e] !== IDLE_BEAT && egr_data[e] !== ERROR_BEAT)
+          frame_clients[e]++;
+      end
+  endtask
+
+  // Counting restarts at the next egr_sof
+  task automatic clear_frame_history();
+    history_restart = 1'b1;
+    while (history_restart)
+      @(negedge clk);
+  endtask
+
+  task automatic cycle_loop();
+    logic [263:0] egress_data[6];
+    forever begin
+      @(posedge clk);
+      edge_count++;
+      @(negedge clk);
+      for (int e = 0; e < PORTS; e++)
+        egress_data[e] = egr_data[e];
+      model.step(edge_count, drive_valid, drive_dest, drive_data, ready_sample);
+      if (edge_count == 3)
+        model.checks_on = 1'b1;
+      model.compare(egr_valid, egress_data, egr_sof);
+      frame_stats();
+      flush_model_errors();
+      #0.2;
+      drive_next(edge_count + 1);
+      #0.02;
+      ready_sample = ing_ready;
+    end
+  endtask
+
+  // APB
+  bit apb_aborted = 1'b0;
+  bit presetn_seen = 1'b0;
+
+  task automatic apb_access(input bit write, input int address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit err, input bit checked = 1'b1);
+    int waits;
+    apb_aborted = 1'b0;
+    rdata = '0;
+    err = 1'b0;
+    @(posedge pclk);
+    #1.0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = 12'(address);
+    apb_pwdata = wdata;
+    if (checked)
+      model.apb_open(write, address, wdata);
+    @(posedge pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(negedge pclk);
+      #4.5;
+      if (!presetn) begin
+        apb_aborted = 1'b1;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        if (checked)
+          model.apb_abandon();
+        return;
+      end
+      if (apb_pready)
+        break;
+      waits++;
+      if (waits > 500) begin
+        fail($sformatf("APB access to %h not answered after %0d wait states", address, waits));
+        break;
+      end
+    end
+    if (waits == 0)
+      fail($sformatf("APB access to %h ended without a wait state", address));
+    rdata = apb_prdata;
+    err = apb_pslverr;
+    @(posedge pclk);
+    #1.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (checked)
+      void'(model.apb_close(err, rdata));
+    flush_model_errors();
+  endtask
+
+  task automatic write(int address, logic [31:0] data);
+    logic [31:0] unused;
+    bit err;
+    apb_access(1'b1, address, data, unused, err);
+  endtask
+
+  task automatic write_status(int address, logic [31:0] data, output bit err);
+    logic [31:0] unused;
+    apb_access(1'b1, address, data, unused, err);
+  endtask
+
+  task automatic read(int address, output logic [31:0] data);
+    bit err;
+    apb_access(1'b0, address, '0, data, err);
+  endtask
+
+  task automatic read_status(int address, output logic [31:0] data, output bit err);
+    apb_access(1'b0, address, '0, data, err);
+  endtask
+
+  task automatic expect_rejected_write(int address, logic [31:0] data, string what);
+    bit err;
+    write_status(address, data, err);
+    check(err, $sformatf("%s: write of %h to %h not rejected", what, data, address));
+  endtask
+
+  // Bridge outputs outside a transfer end
+  initial begin
+    forever begin
+      @(negedge pclk);
+      #4.5;
+      if (presetn)
+        presetn_seen = 1'b1;
+      if (!presetn_seen)
+        continue;
+      if (!presetn) begin
+        if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0)
+          fail("apb_pready or apb_pslverr high while presetn is low");
+      end else if (!(apb_psel && apb_penable && apb_pready && !apb_pwrite) && apb_prdata !== '0) begin
+        fail($sformatf("apb_prdata is %h outside the end of a read", apb_prdata));
+      end
+    end
+  end
+
+  // Waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_frames(int count);
+    wait_cycles(SLOTS * count);
+  endtask
+
+  task automatic wait_sof();
+    do
+      @(negedge clk);
+    while (!egr_sof);
+  endtask
+
+  task automatic wait_slot(int low, int high);
+    do
+      @(negedge clk);
+    while (model.slot_in_cycle(edge_count) < low || model.slot_in_cycle(edge_count) > high);
+  endtask
+
+  task automatic wait_staging_empty(int p);
+    while (model.fifo_count[p] > 0 || model.inreg_valid[p])
+      @(negedge clk);
+  endtask
+
+  // Resets, moved just after a falling clk edge
+  task automatic set_rst_n(bit level);
+    @(negedge clk);
+    #0.1;
+    rst_n = level;
+    model.reset_pin(level);
+  endtask
+
+  task automatic core_reset(int cycles);
+    set_rst_n(1'b0);
+    wait_cycles(cycles);
+    set_rst_n(1'b1);
+    wait_cycles(3);
+  endtask
+
+  // Configuration
+  task automatic probe_monitors();
+    logic [31:0] value;
+    bit err;
+    int count;
+    count = 12;
+    for (int m = 12; m < MON_LIMIT; m++) begin
+      apb_access(1'b0, mon_address(m, 0), '0, value, err, 1'b0);
+      if (err)
+        break;
+      count = m + 1;
+    end
+    model.nmon = count;
+    $display("monitors in the register map: %0d", count);
+  endtask
+
+  task automatic bring_up();
+    random = new(seed);
+    for (int p = 0; p < PORTS; p++) begin
+      src_on[p] = 1'b0;
+      src_turn[p] = 0;
+      ing_dest[p] = '0;
+      ing_data[p] = '0;
+      drive_dest[p] = '0;
+      drive_data[p] = '0;
+    end
+    #50;
+    presetn = 1'b1;
+    wait_cycles(20);
+    set_rst_n(1'b1);
+    // The bridge needs two pclk edges to learn that the core left reset
+    wait_cycles(60);
+    probe_monitors();
+  endtask
+
+  task automatic set_region(int p, int d, int base, int size);
+    write(queue_region_address(p, d), {15'b0, 9'(size), 8'(base)});
+  endtask
+
+  task automatic set_queue_enables(int p, bit [5:0] mask);
+    write(A_QUEUE_EN + 4 * p, 32'(mask));
+  endtask
+
+  task automatic load_table(table_t entries);
+    bit shadow;
+    for (int s = 0; s < SLOTS; s++) begin
+      shadow = !model.active;
+      if (model.bank_known[shadow][s] && model.bank[shadow][s] === entries[s])
+        continue;
+      write(A_TABLE + 8 * s, entries[s][31:0]);
+      write(A_TABLE + 8 * s + 4, entries[s][63:32]);
+    end
+  endtask
+
+  // The request is written early in a frame, so that it never straddles a boundary
+  task automatic request_swap();
+    wait_slot(1, 8);
+    write(A_TABLE_CTRL, 32'h1);
+  endtask
+
+  task automatic swap_table(table_t entries);
+    load_table(entries);
+    request_swap();
+    while (model.swap_pending)
+      @(negedge clk);
+    wait_cycles(2);
+  endtask
+
+  task automatic set_dests(int p, int dests[$]);
+    foreach (dests[k])
+      src_dests[p][k] = dests[k];
+    src_dest_count[p] = dests.size();
+  endtask
+
+  task automatic source(int p, pattern_t pattern, int dests[$]);
+    src_pattern[p] = pattern;
+    set_dests(p, dests);
+    src_on[p] = 1'b1;
+  endtask
+
+  task automatic stop_source(int p);
+    src_on[p] = 1'b0;
+  endtask
+
+  task automatic stop_all_sources();
+    for (int p = 0; p < PORTS; p++)
+      src_on[p] = 1'b0;
+  endtask
+
+  // Reads compared with the model
+  task automatic read_counters();
+    logic [31:0] value;
+    for (int p = 0; p < PORTS; p++) begin
+      read(A_DROP_CNT + 4 * p, value);
+      read(A_PERR_CNT + 4 * p, value);
+    end
+    read(A_DROP_STATUS, value);
+    read(A_PERR_STATUS, value);
+  endtask
+
+  task automatic read_monitors(int first, int last);
+    logic [31:0] value;
+    for (int m = first; m <= last; m++) begin
+      read(mon_address(m, 2), value);
+      read(mon_address(m, 3), value);
+    end
+  endtask
+
+  task automatic read_levels(int p);
+    logic [31:0] value;
+    for (int d = 0; d < PORTS; d++)
+      read(queue_level_address(p, d), value);
+  endtask
+
+  task automatic expect_table_status(bit pending, bit valid);
+    logic [31:0] value;
+    read(A_TABLE_STATUS, value);
+    check(value[0] == pending && value[1] == valid,
+          $sformatf("TABLE_STATUS %h, expected pending %b and valid %b", value, pending, valid));
+  endtask
+
+  // Runs
+  // Full load: six ports at 100G, every slot granted
+  task automatic run_workload();
+    int first[6] = '{0, 1, 2, 3, 4, 5};
+    int second[6] = '{0, 1, 2, 3, 4, 5};
+    table_t entries;
+    real lowest;
+    logic [31:0] value;
+    random.shuffle(first);
+    random.shuffle(second);
+    entries = workload_table(first, second);
+    for (int p = 0; p < PORTS; p++) begin
+      set_region(p, first[p], 0, 128);
+      if (second[p] != first[p])
+        set_region(p, second[p], 128, 128);
+      set_queue_enables(p, 6'(1 << first[p]) | 6'(1 << second[p]));
+    end
+    for (int m = 0; m < 12; m++) begin
+      int p;
+      p = m % PORTS;
+      write(mon_address(m, 1), 32'(150 + 25 * m));
+      write(mon_address(m, 0), mon_cfg(1'b1, p, m < 6 ? first[p] : second[p]));
+    end
+    load_table(entries);
+    write(A_PORT_EN, 32'h3F);
+    for (int p = 0; p < PORTS; p++)
+      source(p, spread(40, 7 * p), '{first[p], second[p]});
+    request_swap();
+    wait_frames(2);
+    clear_frame_history();
+    $display("FIGURE window_start_ns %0d", longint'($time));
+    while (frames_seen < 8)
+      @(negedge clk);
+    $display("FIGURE window_end_ns %0d", longint'($time));
+    lowest = 1.0e9;
+    for (int e = 0; e < PORTS; e++) begin
+      int clients;
+      clients = 0;
+      for (int k = 0; k < frames_seen; k++) begin
+        clients += frame_history_clients[e][k];
+        check(frame_history_valid[e][k] == 40,
+              $sformatf("egress %0d carried %0d valid beats in a frame, expected 40", e, frame_history_valid[e][k]));
+      end
+      if (clients * 2.5 / 8 < lowest)
+        lowest = clients * 2.5 / 8;
+    end
+    $display("FIGURE port_gbps %.3f", lowest);
+    check(lowest == 100.0, $sformatf("lowest egress rate %.3f Gb/s, expected 100.000", lowest));
+    read_counters();
+    read_monitors(0, 11);
+    read(A_TABLE_STATUS, value);
+    for (int p = 0; p < PORTS; p++)
+      $display("staging FIFO of port %0d: at most %0d beats", p, model.fifo_peak[p]);
+  endtask
+
+  // Nothing provisioned, monitors configured
+  task automatic run_idle();
+    logic [31:0] value;
+    for (int m = 0; m < 4; m++) begin
+      write(mon_address(m, 1), 32'(100 * (m + 1)));
+      write(mon_address(m, 0), mon_cfg(1'b1, 5 - m, m));
+    end
+    $display("FIGURE window_start_ns %0d", longint'($time));
+    wait_frames(20);
+    $display("FIGURE window_end_ns %0d", longint'($time));
+    expect_table_status(1'b0, 1'b0);
+    read(A_PORT_EN, value);
+    read_counters();
+    read_monitors(0, 3);
+  endtask
+
+  // Two ports at 100G on a sparse table: grants in slots 0, 3, 6 and none in 1, 2
+  task automatic run_two_port();
+    pattern_t flags;
+    table_t entries;
+    flags = gapped_forty();
+    entries = add_client(empty_table(), flags, 0, '{1});
+    entries = add_client(entries, flags, 3, '{4});
+    set_region(0, 1, 0, 128);
+    set_region(3, 4, 0, 128);
+    set_queue_enables(0, 6'b000010);
+    set_queue_enables(3, 6'b010000);
+    load_table(entries);
+    write(A_PORT_EN, 32'b001001);
+    source(0, spread(40, 5), '{1});
+    source(3, spread(40, 11), '{4});
+    request_swap();
+    wait_frames(2);
+    clear_frame_history();
+    $display("FIGURE window_start_ns %0d", longint'($time));
+    while (frames_seen < 8)
+      @(negedge clk);
+    $display("FIGURE window_end_ns %0d", longint'($time));
+    for (int e = 0; e < PORTS; e++) begin
+      int expected;
+      expected = (e == 1 || e == 4) ? 40 : 0;
+      for (int k = 0; k < frames_seen; k++) begin
+        check(frame_history_valid[e][k] == expected,
+              $sformatf("egress %0d carried %0d valid beats in a frame, expected %0d",
+                        e, frame_history_valid[e][k], expected));
+        check(frame_history_clients[e][k] == expected,
+              $sformatf("egress %0d carried %0d client beats in a frame, expected %0d",
+                        e, frame_history_clients[e][k], expected));
+      end
+    end
+    read_counters();
+  endtask
+
+  // Each reset alone in mid-traffic
+  task automatic reset_traffic_setup();
+    table_t entries;
+    entries = add_client(empty_table(), spread(20, 0), 0, '{2});
+    entries = add_client(entries, spread(20, 3), 1, '{0});
+    entries = add_client(entries, spread(12, 7), 5, '{5});
+    if ($test$plusargs("slot0")) entries[0] = make_grant('0, 3, 3);
+    if ($test$plusargs("no5")) entries = add_client(add_client(empty_table(), spread(20, 0), 0, '{2}), spread(20, 3), 1, '{0});
+    if ($test$plusargs("only5")) entries = add_client(empty_table(), spread(12, 7), 5, '{5});
+    if ($test$plusargs("only0")) entries = add_client(empty_table(), spread(20, 0), 0, '{2});
+    set_region(0, 2, 0, 64);
+    set_region(1, 0, 64, 64);
+    if (!$test$plusargs("noq5")) set_region(5, 5, 200, 56);
+    set_queue_enables(0, 6'b000100);
+    set_queue_enables(1, 6'b000001);
+    if (!$test$plusargs("noq5")) set_queue_enables(5, 6'b100000);
+    load_table(entries);
+    if ($test$plusargs("allports")) write(A_PORT_EN, 32'b111111); else
+    write(A_PORT_EN, 32'b100011);
+    if ($test$plusargs("early")) reset_traffic_on();
+    if ($test$plusargs("late")) wait_frames(2);
+    request_swap();
+  endtask
+
+  task automatic reset_traffic_on();
+    source(0, spread(20, 1), '{2});
+    source(1, spread(20, 4), '{0});
+    source(5, spread(12, 9), '{5});
+  endtask
+
+  task automatic wait_presenting(int p);
+    do
+      @(negedge clk);
+    while (!(drive_valid[p] && ready_sample[p]));
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [31:0] during;
+    bit err;
+    bit during_err;
+    reset_traffic_setup();
+    reset_traffic_on();
+    wait_frames(2);
+    read_levels(0);
+
+    // Core reset alone, with beats presented across both edges
+    wait_presenting(0);
+    fork
+      begin
+        #0.1;
+        rst_n = 1'b0;
+        model.reset_pin(1'b0);
+        for (int p = 0; p < PORTS; p++)
+          src_pattern[p] = spread(40, p);
+        wait_cycles(90);
+        set_rst_n(1'b1);
+      end
+      begin
+        #15;
+        read_status(A_ID, during, during_err);
+      end
+    join
+    write(mon_address(0, 1), 32'h123);
+    check(during_err && during == 0, "APB read during core reset not answered with pslverr and zero");
+    wait_cycles(60);
+    read(mon_address(0, 1), value);
+    stop_all_sources();
+
+    // After the core reset no stale beat may leave
+    reset_traffic_setup();
+    wait_frames(3);
+    read_levels(0);
+    read_levels(1);
+    read_counters();
+    reset_traffic_on();
+    wait_frames(2);
+
+    // APB reset alone, in the middle of a write, traffic running
+    fork
+      write(mon_address(1, 1), 32'h2222);
+      begin
+        @(posedge apb_penable);
+        #7.3;
+        presetn = 1'b0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+    join
+    check(apb_aborted, "write was not cut by presetn");
+    #33.3;
+    presetn = 1'b1;
+    read(A_ID, value);
+    apb_access(1'b0, mon_address(1, 1), '0, value, err, 1'b0);
+    if (value == 32'h2222)
+      model.force_write(mon_address(1, 1), 32'h2222);
+    else
+      check(value == 0, $sformatf("MON_BOUND[1] reads %h after the cut write", value));
+    read(mon_address(1, 1), value);
+    wait_frames(1);
+    read_levels(0);
+
+    // A write straddling a short core reset is refused and not executed
+    fork
+      write_status(mon_address(2, 1), 32'h3333, err);
+      begin
+        @(posedge apb_psel);
+        #2.0;
+        set_rst_n(1'b0);
+        wait_cycles(4);
+        set_rst_n(1'b1);
+      end
+    join
+    check(err, "write straddling a core reset not answered with pslverr");
+    stop_all_sources();
+    wait_cycles(60);
+    read(mon_address(2, 1), value);
+    reset_traffic_setup();
+    wait_frames(2);
+    read_levels(0);
+  endtask
+
+  // Table swap, rejected table writes, sparse tables
+  task automatic run_swap();
+    table_t table_a;
+    table_t table_b;
+    table_t table_c;
+    logic [31:0] value;
+    bit err;
+    pattern_t single;
+    int unmapped[11] = '{'h028, 'h03C, 'h058, 'h07C, 'h098, 'h0FC, 'h190, 'h290, 'h7FC, 'hC00, 'hFFC};
+    int read_only[6] = '{A_ID, A_TABLE_STATUS, A_CYCLE, A_BIST_STATUS, 'h200, 'h28C};
+    int readback[3] = '{0, 5, 111};
+
+    // Register map
+    read(A_ID, value);
+    read(A_TABLE_CTRL, value);
+    read(A_CYCLE, value);
+    foreach (unmapped[k]) begin
+      read_status(unmapped[k], value, err);
+      write_status(unmapped[k], 32'hFFFF_FFFF, err);
+    end
+    if (model.nmon < MON_LIMIT) begin
+      read_status(mon_address(model.nmon, 0), value, err);
+      write_status(mon_address(model.nmon, 1), 32'h5, err);
+    end
+    foreach (read_only[k])
+      expect_rejected_write(read_only[k], 32'h1, "read-only register");
+    write(A_PORT_EN, 32'hFFFF_FFC0);
+    read(A_PORT_EN, value);
+    write(mon_address(model.nmon - 1, 1), 32'hFFFF_FFFF);
+    read(mon_address(model.nmon - 1, 1), value);
+    write(A_TABLE + 8 * 120, 32'hA5A5_0001);
+    write(A_TABLE + 8 * 120 + 4, 32'h5A5A_0002);
+    read(A_TABLE + 8 * 120, value);
+    read(A_TABLE + 8 * 120 + 4, value);
+
+    // Table A
+    table_a = add_client(empty_table(), spread(30, 0), 0, '{1, 2});
+    table_a = add_client(table_a, spread(20, 5), 4, '{3});
+    set_region(0, 1, 0, 64);
+    set_region(0, 2, 64, 64);
+    set_region(4, 3, 0, 64);
+    set_region(2, 5, 0, 16);
+    set_queue_enables(0, 6'b000110);
+    set_queue_enables(4, 6'b001000);
+    set_queue_enables(2, 6'b100000);
+    load_table(table_a);
+    foreach (readback[k]) begin
+      read(A_TABLE + 8 * readback[k], value);
+      read(A_TABLE + 8 * readback[k] + 4, value);
+    end
+    write(A_PORT_EN, 32'b010101);
+    source(0, spread(30, 2), '{1, 2});
+    source(4, spread(20, 7), '{3});
+    expect_table_status(1'b0, 1'b0);
+    request_swap();
+    read(A_TABLE_STATUS, value);
+    while (model.swap_pending)
+      @(negedge clk);
+    expect_table_status(1'b0, 1'b1);
+    wait_frames(2);
+
+    // Table B, without a grant in slot 0
+    table_b = add_client(empty_table(), spread(30, 1), 0, '{2, 1});
+    table_b = add_client(table_b, spread(20, 9), 4, '{3});
+    table_b[0] = '0;
+    table_b[1] = {32'hC0DE_0000, table_b[1][31:0]};
+    load_table(table_b);
+    wait_slot(2, 4);
+    write(A_TABLE_CTRL, 32'h1);
+    write_status(A_TABLE + 8 * 5, 32'hDEAD_BEEF, err);
+    if (!model.win_can_ok)
+      check(err, "table write while a swap is pending not rejected");
+    read(A_TABLE + 8 * 5, value);
+    while (model.swap_pending)
+      @(negedge clk);
+    read(A_TABLE_STATUS, value);
+    read(A_TABLE + 8 * 5, value);
+    wait_frames(2);
+
+    // Table C, one 2.5G client in one slot
+    table_c = empty_table();
+    table_c[37] = make_grant('0, 5, 2);
+    write(A_PORT_EN, 32'b010101);
+    stop_source(0);
+    stop_source(4);
+    load_table(table_c);
+    for (int s = 0; s < SLOTS; s++)
+      single[s] = s == 80;
+    source(2, single, '{5});
+    request_swap();
+    while (model.swap_pending)
+      @(negedge clk);
+    clear_frame_history();
+    wait_frames(4);
+    for (int k = 0; k < frames_seen; k++)
+      check(frame_history_valid[5][k] == 1,
+            $sformatf("egress 5 carried %0d valid beats in a frame, expected 1", frame_history_valid[5][k]));
+    check(frames_seen >= 3 && frame_history_clients[5][frames_seen - 1] == 1,
+          "the 2.5G client did not reach egress 5");
+    read_levels(2);
+  endtask
+
+  // One queue removed and one added while the others keep their beats
+  task automatic run_queues();
+    table_t entries;
+    pattern_t single;
+    logic [31:0] value;
+    entries = add_client(empty_table(), spread(40, 0), 0, '{1, 2, 3, 4});
+    entries = add_client(entries, spread(20, 3), 1, '{0});
+    for (int s = 0; s < SLOTS; s++)
+      single[s] = s == 50;
+    entries = add_client(entries, single, 2, '{5});
+    set_region(0, 1, 0, 32);
+    set_region(0, 2, 32, 32);
+    set_region(0, 3, 64, 32);
+    set_region(0, 4, 96, 32);
+    set_region(1, 0, 0, 64);
+    set_region(1, 5, 64, 16);
+    set_region(2, 5, 250, 2);
+    set_queue_enables(0, 6'b001110);
+    set_queue_enables(1, 6'b000001);
+    set_queue_enables(2, 6'b100000);
+    load_table(entries);
+    write(A_PORT_EN, 32'b000111);
+    source(0, spread(40, 3), '{1, 2, 3});
+    source(1, spread(20, 5), '{0, 0, 0, 6, 0, 0, 0, 5, 0, 7});
+    source(2, spread(10, 9), '{5});
+    request_swap();
+    wait_frames(2);
+    read_levels(0);
+    read_levels(2);
+    read_counters();
+
+    // Queue (0,2) builds a backlog, then is removed
+    set_dests(0, '{2, 1, 2, 3, 2});
+    wait_frames(2);
+    read(queue_level_address(0, 2), value);
+    set_dests(0, '{1, 3});
+    wait_cycles(4);
+    set_queue_enables(0, 6'b001010);
+    wait_frames(1);
+    read_levels(0);
+    expect_rejected_write(queue_region_address(0, 1), 32'h2000, "region write to an enabled queue");
+    set_region(0, 2, 32, 32);
+
+    // (0,2) comes back empty and (0,4) is added
+    set_queue_enables(0, 6'b011110);
+    set_dests(0, '{1, 2, 3, 4});
+    wait_frames(3);
+    read_levels(0);
+    read_counters();
+
+    // Counters clear on a write, status bits on a one
+    write(A_DROP_CNT + 4, 32'h0);
+    write(A_DROP_STATUS, 32'h0000_3F3F);
+    read_counters();
+    wait_frames(1);
+    read_counters();
+
+    // A disabled port keeps its beats
+    source(1, spread(40, 5), '{0});
+    wait_frames(1);
+    stop_source(1);
+    wait_staging_empty(1);
+    write(A_PORT_EN, 32'b000101);
+    wait_frames(1);
+    read(queue_level_address(1, 0), value);
+    write(A_PORT_EN, 32'b000111);
+    wait_frames(1);
+    read_levels(1);
+    read_counters();
+  endtask
+
+  // Staging FIFO under the worst legal table, then an illegal one
+  task automatic run_overflow();
+    table_t stress;
+    table_t illegal;
+    logic [31:0] value;
+    stress = stress_table();
+    for (int d = 0; d < PORTS; d++)
+      set_region(0, d, 40 * d, 40);
+    set_queue_enables(0, 6'b111111);
+    load_table(stress);
+    write(A_PORT_EN, 32'b000001);
+    source(0, stress_arrivals(), '{0, 1, 2, 3, 4, 5});
+    request_swap();
+    wait_frames(3);
+    read_counters();
+    check(model.drops_total[0] == 0, "the legal stress table dropped beats");
+    $display("staging FIFO of port 0 under the stress table: at most %0d beats", model.fifo_peak[0]);
+
+    illegal = empty_table();
+    for (int s = 0; s < 30; s++)
+      illegal[s] = make_grant('0, s % PORTS, 0);
+    source(0, spread(40, 0), '{0, 1, 2, 3, 4, 5});
+    model.expect_illegal_table = 1'b1;
+    swap_table(illegal);
+    wait_frames(2);
+    check(model.illegal_table_seen, "the illegal table was not flagged by the rule check");
+    check(model.drops_total[0] > 0, "the illegal table did not overflow the staging FIFO");
+    read_counters();
+    read(A_DROP_CNT, value);
+    write(A_DROP_STATUS, 32'h1);
+    read(A_DROP_STATUS, value);
+  endtask
+
+  // Parity injection
+  task automatic run_parity();
+    table_t entries;
+    logic [31:0] value;
+    int injected[2] = '{2, 4};
+    entries = add_client(empty_table(), spread(20, 0), 2, '{0});
+    entries = add_client(entries, spread(20, 4), 4, '{3});
+    set_region(2, 0, 0, 64);
+    set_region(4, 3, 64, 64);
+    set_queue_enables(2, 6'b000001);
+    set_queue_enables(4, 6'b001000);
+    write(mon_address(0, 1), 32'h0);
+    write(mon_address(0, 0), mon_cfg(1'b1, 2, 0));
+    write(mon_address(1, 1), 32'h0);
+    write(mon_address(1, 0), mon_cfg(1'b1, 4, 3));
+    load_table(entries);
+    write(A_PORT_EN, 32'b010100);
+    source(2, spread(20, 6), '{0});
+    source(4, spread(20, 1), '{3});
+    request_swap();
+    wait_frames(2);
+
+    foreach (injected[k]) begin
+      int p;
+      p = injected[k];
+      stop_source(p);
+      wait_staging_empty(p);
+      write(A_PERR_INJECT, 32'(1 << p));
+      read(A_PERR_INJECT, value);
+      source(p, spread(20, 6), '{p == 2 ? 0 : 3});
+      wait_frames(2);
+    end
+    read(A_PERR_INJECT, value);
+    read_counters();
+    read_monitors(0, 1);
+    check(model.errors_out[0] == 1 && model.errors_out[3] == 1, "injected beats did not leave as error blocks");
+    write(A_PERR_STATUS, 32'h4);
+    write(A_PERR_CNT + 8, 32'h0);
+    read_counters();
+  endtask
+
+  task automatic bist_wait_done();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      read(A_BIST_STATUS, value);
+      polls++;
+    end while (!value[16] && polls < 80);
+    check(value[16] == 1'b1, "memory BIST did not finish");
+    read(A_BIST_CTRL, value);
+  endtask
+
+  // Memory BIST
+  task automatic run_bist();
+    table_t entries;
+    logic [31:0] value;
+    entries = add_client(empty_table(), spread(20, 0), 1, '{2});
+    entries = add_client(entries, spread(20, 5), 3, '{0});
+    set_region(1, 2, 0, 64);
+    set_region(3, 0, 0, 64);
+    set_queue_enables(1, 6'b000100);
+    set_queue_enables(3, 6'b000001);
+    load_table(entries);
+    write(A_PORT_EN, 32'b001010);
+    source(1, spread(30, 2), '{2});
+    source(3, spread(30, 7), '{0});
+    request_swap();
+    wait_frames(2);
+    expect_rejected_write(A_BIST_CTRL, 32'h1, "BIST start with ports enabled");
+
+    // Queues hold beats, ports off
+    stop_all_sources();
+    wait_staging_empty(1);
+    wait_staging_empty(3);
+    write(A_PORT_EN, 32'h0);
+    wait_cycles(20);
+    read(queue_level_address(1, 2), value);
+    check(model.level[1][2] > 0 && model.level[3][0] > 0, "queues are empty before BIST");
+
+    write(A_BIST_CTRL, 32'h1);
+    read(A_BIST_CTRL, value);
+    expect_rejected_write(A_PORT_EN, 32'h1, "PORT_EN during BIST");
+    expect_rejected_write(A_TABLE + 24, 32'h0, "table write during BIST");
+    expect_rejected_write(A_QUEUE_EN + 4, 32'h0, "QUEUE_EN during BIST");
+    expect_rejected_write(queue_region_address(1, 1), 32'h0, "QUEUE_REGION during BIST");
+    expect_rejected_write(A_TABLE_CTRL, 32'h1, "TABLE_CTRL during BIST");
+    expect_rejected_write(A_BIST_CTRL, 32'h1, "BIST start during BIST");
+    bist_wait_done();
+    expect_table_status(1'b0, 1'b0);
+    read_levels(1);
+    read_levels(3);
+    read(A_TABLE + 24, value);
+
+    // One stuck bit in slot-table bank 1
+    xsw_macro_fault_pkg::stuck_instance = "u_bank1";
+    xsw_macro_fault_pkg::stuck_address = 17;
+    xsw_macro_fault_pkg::stuck_bit = 5;
+    xsw_macro_fault_pkg::stuck_value = 1'b1;
+    xsw_macro_fault_pkg::stuck_enable = 1'b1;
+    model.bist_fail_expected = 14'(1 << 13);
+    write(A_BIST_CTRL, 32'h1);
+    bist_wait_done();
+    xsw_macro_fault_pkg::stuck_enable = 1'b0;
+    model.bist_fail_expected = '0;
+    write(A_BIST_CTRL, 32'h1);
+    bist_wait_done();
+
+    // Traffic again, with no stale beat
+    load_table(entries);
+    write(A_PORT_EN, 32'b001010);
+    request_swap();
+    wait_frames(2);
+    source(1, spread(20, 2), '{2});
+    source(3, spread(20, 7), '{0});
+    wait_frames(2);
+    read_levels(1);
+    read_counters();
+  endtask
+
+  // Jitter monitors
+  task automatic run_monitors();
+    table_t entries;
+    int last;
+    entries = add_client(empty_table(), spread(10, 0), 1, '{2});
+    entries = add_client(entries, spread(20, 3), 5, '{0});
+    set_region(1, 2, 0, 128);
+    set_region(5, 0, 0, 64);
+    set_queue_enables(1, 6'b000100);
+    set_queue_enables(5, 6'b000001);
+    last = model.nmon - 1;
+    write(mon_address(0, 1), 32'd300);
+    write(mon_address(0, 0), mon_cfg(1'b1, 1, 2));
+    write(mon_address(1, 1), 32'd0);
+    write(mon_address(1, 0), mon_cfg(1'b1, 1, 2));
+    write(mon_address(2, 1), 32'd20);
+    write(mon_address(2, 0), mon_cfg(1'b1, 5, 0));
+    write(mon_address(3, 1), 32'd0);
+    write(mon_address(3, 0), mon_cfg(1'b0, 1, 2));
+    write(mon_address(11, 1), 32'd1000);
+    write(mon_address(11, 0), mon_cfg(1'b1, 5, 0));
+    write(mon_address(last, 1), 32'd50);
+    write(mon_address(last, 0), mon_cfg(1'b1, 1, 2));
+    load_table(entries);
+    write(A_PORT_EN, 32'b100010);
+    source(1, spread(20, 5), '{2});
+    source(5, spread(20, 7), '{0});
+    request_swap();
+    wait_frames(2);
+    source(1, spread(10, 5), '{2});
+    wait_frames(2);
+    read_monitors(0, 3);
+    read_monitors(11, 11);
+    read_monitors(last, last);
+    check(model.count_lo[1] > 0 && model.max_lo[0] > 0, "monitors saw no beats");
+
+    // Reassigned and rebounded while counting
+    write(mon_address(2, 0), mon_cfg(1'b1, 1, 2));
+    write(mon_address(0, 1), 32'd100);
+    wait_frames(2);
+    read_monitors(0, 2);
+
+    // Cleared by writes, and disabled
+    write(mon_address(1, 2), 32'h0);
+    write(mon_address(1, 3), 32'h0);
+    read_monitors(1, 1);
+    write(mon_address(11, 0), mon_cfg(1'b0, 5, 0));
+    wait_frames(1);
+    read_monitors(0, 3);
+    read_monitors(11, 11);
+    read_monitors(last, last);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    model = new;
+    fork
+      cycle_loop();
+    join_none
+    bring_up();
+    case (test_name)
+      "workload": run_workload();
+      "idle": run_idle();
+      "two_port": run_two_port();
+      "resets": run_resets();
+      "swap": run_swap();
+      "queues": run_queues();
+      "overflow": run_overflow();
+      "parity": run_parity();
+      "bist": run_bist();
+      "monitors": run_monitors();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    wait_cycles(10);
+    flush_model_errors();
+    $display("run %s: %0d edges, %0d mismatches", test_name, edge_count, error_count);
+    if (failed)
+      $display("BENCH FAIL");
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
