@@ -12,4 +12,6 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join $constraints electrical.tcl]
 source [file join $constraints ports.tcl]
 source [file join $constraints resets.tcl]
+# The scan ports keep their tester budgets, so the first link of each chain stays timed
+source [file join $constraints scan.tcl]
 source [file join $constraints crossings.tcl]
