@@ -8,9 +8,11 @@ FLOW_DIR := $(BUILD)/flow
 STAMPS := $(BUILD)/stamps
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP)_synth.v
 SIGNOFF_CONFIG ?= signoff/xsw.toml
+SIGNOFF_JOBS ?= 8
 
 # The stage that early sign-off and the floorplan check read: CI places through global placement
-PLACED_STAGE ?= global_place
+# and the scan stitching that follows it
+PLACED_STAGE ?= scan_stitch
 IR_STAGE ?= place
 
 include tools/tools.mk
@@ -23,14 +25,20 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := constraints/func.sdc
 
-.PHONY: power-sources synth synth-units floorplan place ci-flow ci-function eqcheck early floorplan-check ir congestion clean FORCE
+.PHONY: ci power-sources synth synth-units floorplan place cts global-route route gds picture ci-flow ci-function equivalence early \
+    floorplan-check scan-shift reset-x signoff ir congestion clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb
-ci-flow: $(FLOW_DIR)/global_place.odb
+cts: $(FLOW_DIR)/cts.odb
+global-route: $(FLOW_DIR)/global_route.odb
+route: $(FLOW_DIR)/detail_route.odb
+gds: $(FLOW_DIR)/final.gds
+picture: $(FLOW_DIR)/xsw.png
+ci-flow: $(FLOW_DIR)/scan_stitch.odb
 ir: $(FLOW_DIR)/ir.rpt
 
 # Content stamps
@@ -46,7 +54,12 @@ $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(CO
 $(STAMPS)/scan_swap.sha: $(FLOW_DIR)/floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
 $(STAMPS)/pdn.sha: $(FLOW_DIR)/scan_swap.odb flow/pdn.tcl $(FLOW_COMMON)
 $(STAMPS)/global_place.sha: $(FLOW_DIR)/pdn.odb flow/global_place.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-$(STAMPS)/place.sha: $(FLOW_DIR)/global_place.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(STAMPS)/scan_stitch.sha: $(FLOW_DIR)/global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(STAMPS)/place.sha: $(FLOW_DIR)/scan_stitch.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(STAMPS)/cts.sha: $(FLOW_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(wildcard tools/hooks/cts.tcl)
+$(STAMPS)/global_route.sha: $(FLOW_DIR)/cts.odb flow/global_route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(STAMPS)/detail_route.sha: $(FLOW_DIR)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(STAMPS)/final.sha: $(FLOW_DIR)/detail_route.odb flow/final.tcl $(FLOW_COMMON)
 $(STAMPS)/ir.sha: $(FLOW_DIR)/$(IR_STAGE).odb flow/ir.tcl $(FLOW_COMMON) $(CONSTRAINTS) \
     $(FLOW_DIR)/sources_VDD.csv $(FLOW_DIR)/sources_VSS.csv
 
@@ -74,6 +87,17 @@ $(FLOW_DIR)/%.odb: $(STAMPS)/%.sha
 
 $(FLOW_DIR)/sources_VDD.csv $(FLOW_DIR)/sources_VSS.csv: $(FLOW_DIR)/pdn.odb
 
+# GDS of the final DEF with the kit's cell layouts, and its picture
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd design=$(FLOW_DIR)/final.def -rd out=$@ > $(FLOW_DIR)/gds.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/gds.log; exit 1; }
+	@grep "^GDS:" $(FLOW_DIR)/gds.log
+
+$(FLOW_DIR)/xsw.png: $(FLOW_DIR)/final.gds flow/picture.py
+	klayout -zz -r flow/picture.py -rd gds=$(FLOW_DIR)/final.gds -rd out=$@ > $(FLOW_DIR)/picture.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
+	@grep "^picture:" $(FLOW_DIR)/picture.log
+
 # Static IR drop at full load
 $(FLOW_DIR)/ir.rpt: $(STAMPS)/ir.sha
 	IR_STAGE=$(IR_STAGE) $(LAYOUT) -log $(FLOW_DIR)/ir.log flow/ir.tcl > /dev/null 2>&1 \
@@ -87,17 +111,46 @@ congestion: $(FLOW_DIR)/place.odb
 	@grep -A12 "GRT-0096" $(FLOW_DIR)/congestion.log
 
 # Checks
-# eqcheck proves the last netlist that CI builds; EQ_STAGE=synth or place names another
+# Scan shift through every chain of the final netlist, or of the stage that SHIFT_STAGE names
+SHIFT_STAGE ?= final
+scan-shift: $(FLOW_DIR)/$(SHIFT_STAGE).odb
+	SCAN_SHIFT_RUN="$(SCAN_SHIFT_RUN)" python3 scripts/scan_shift_sim.py $(FLOW_DIR)/$(SHIFT_STAGE).v \
+	    $(FLOW_DIR)/scan_chains.txt $(BUILD)/scan_shift/$(SHIFT_STAGE)
+
+# Four-state reset check of the final netlist
+reset-x: $(FLOW_DIR)/final.odb
+	$(BENCH_RUNS) reset_x $(FLOW_DIR)/final.v $(BUILD)/reset_x/final
+	python3 scripts/reset_x_check.py $(BUILD)/reset_x/final/reset_x.log
+
+# Equivalence proves the last netlist that CI builds; EQ_STAGE=synth or place names another
 EQ_STAGE ?= $(PLACED_STAGE)
 EQ_NETLIST := $(if $(filter synth,$(EQ_STAGE)),$(SYNTH_NETLIST),$(FLOW_DIR)/$(EQ_STAGE).v)
-eqcheck: $(if $(filter synth,$(EQ_STAGE)),$(SYNTH_NETLIST),$(FLOW_DIR)/$(EQ_STAGE).odb)
+equivalence: $(if $(filter synth,$(EQ_STAGE)),$(SYNTH_NETLIST),$(FLOW_DIR)/$(EQ_STAGE).odb)
 	$(EQUIV) $(TOP) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/equivalence/$(EQ_STAGE) $(RTL_FILES)
+
+# The test command: every CI step
+ci:
+	bash scripts/ci.sh
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 early: $(FLOW_DIR)/$(PLACED_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/$(PLACED_STAGE).def
+
+# The whole rebuild from a clean tree to GDS, sign-off and the project's own checks, outside CI.
+# Every step runs, and the target fails if any of them did.
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds picture
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) floorplan-check PLACED_STAGE=final || status=1; \
+	python3 scripts/vt_share.py $(FLOW_DIR)/final.v || status=1; \
+	python3 scripts/gated_flops.py $(FLOW_DIR)/final.v || status=1; \
+	exit $$status
 
 floorplan-check: $(FLOW_DIR)/$(PLACED_STAGE).odb
 	CHECK_DEF=$(FLOW_DIR)/$(PLACED_STAGE).def openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl

@@ -23,6 +23,14 @@ proc read_timing {} {
     # The layout times scan_en and test_mode as free inputs, so that scan_en gets its buffer
     # tree and the shift paths their repair; each sign-off mode holds them as its SDC says.
     unset_case_analysis [get_ports {scan_en test_mode}]
+    # The scan inputs get the shift mode's early arrivals, so that hold repair pads the first
+    # link of each chain and the SE pins of the pclk flops, which take the 300 ps pclk
+    # uncertainty. Their setup and that of scan_out belong to the 100 MHz shift and are
+    # judged in that mode at sign-off, so they are kept out of repair against the core clock.
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_en scan_in[*]}]
+    set_input_delay {*}[at_mean_arrival pclk] -min 0 -add_delay [get_ports {scan_en scan_in[15]}]
+    set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+    set_false_path -setup -to [get_ports {scan_out[*]}]
     source $platform_dir/setRC.tcl
     set_dont_use $dont_use_cells
 }

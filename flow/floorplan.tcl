@@ -118,10 +118,10 @@ foreach port {0 1 2 3 4 5} {
     if {$north} {
         # One M4 pitch lower, so that snapping the pins onto tracks keeps the macro in the core
         set payload_y [expr {$core_y1 - $payload_height - 0.048}]
-        set sideband_y [expr {$payload_y - $sideband_height}]
+        set sideband_y [expr {$payload_y - $sideband_height - $stack_gap}]
     } else {
         set payload_y $core_y0
-        set sideband_y [expr {$core_y0 + $payload_height}]
+        set sideband_y [expr {$core_y0 + $payload_height + $stack_gap}]
     }
     place [dict get $payloads $port] $x $payload_y $orient
     place [dict get $sidebands $port] $sideband_x $sideband_y $orient

@@ -18,8 +18,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # are shifted to leave room for them.
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
-set core_y0 [expr {[$core yMin] / double($dbu)}]
-set core_y1 [expr {[$core yMax] / double($dbu)}]
 set keepout_file [open $results/keepout.txt]
 lassign [gets $keepout_file] keepout_x0 keepout_y0 keepout_x1 keepout_y1
 close $keepout_file
@@ -82,7 +80,8 @@ foreach net_name {VDD VSS} {
     foreach wire [[$block findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-            dict lappend straps $net_name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            dict lappend straps $net_name [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                               [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
         }
     }
 }
@@ -100,11 +99,13 @@ for {set row 0} {$row <= $rows} {incr row} {
         if {$x + $half_pad < 0 || $x - $half_pad > $die_width || $y + $half_pad < 0 || $y - $half_pad > $die_height} continue
         set net_name [lindex {VDD VSS} [expr {($row + $column) % 2}]]
         set found 0
-        foreach strap [lsort -real -unique [dict get $straps $net_name]] {
-            if {abs($strap - $x) > $half_pad} continue
+        # Points stay on the strap, which ends short of the core edge
+        foreach strap [lsort -real -index 0 -unique [dict get $straps $net_name]] {
+            lassign $strap strap_x strap_y0 strap_y1
+            if {abs($strap_x - $x) > $half_pad} continue
             foreach dy [list -$half_pad 0 $half_pad] {
-                set point_y [expr {min(max($y + $dy, $core_y0 + 1.0), $core_y1 - 1.0)}]
-                dict lappend sources $net_name [list [format %.3f $strap] [format %.3f $point_y]]
+                set point_y [expr {min(max($y + $dy, $strap_y0 + 1.0), $strap_y1 - 1.0)}]
+                dict lappend sources $net_name [list [format %.3f $strap_x] [format %.3f $point_y]]
             }
             set found 1
         }

@@ -1,7 +1,7 @@
 # Repair and detailed placement
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage global_place
+read_stage scan_stitch
 read_timing
 set_layers
 estimate_parasitics -placement

@@ -44,6 +44,11 @@ set group_height 0.38
 set keepout_size 24.0
 set keepout_from_east [expr {1.0 / 3}]
 set macro_halo 1.08
+# Gap between a sideband macro and its payload macro, two M4 tracks. Abutted, the first
+# read-data pin of the sideband stood closer to the payload's M4 obstruction than the
+# end-of-line rule allows. One track apart, the two obstructions broke the 0.072 um
+# spacing of wide M4.
+set stack_gap 0.096
 set ingress_layers {M4 M6}
 set egress_layers {M4 M6}
 set egress_span 150.0
@@ -75,16 +80,51 @@ set supply_volts 0.70
 # Global placement
 set place_density 0.55
 
+# Clock tree
+# Clock wires are estimated on M5, where the tree is routed, and not with the platform's
+# average clock wire, which has more than twice the resistance.
+set clock_rc_layer M5
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 40
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set root_gate_name u_read_ctrl.u_root_gate.u_icg
+set root_enable_pattern {u_read_ctrl.flight_q*}
+
+# Hold repair after the tree, at both corners, with the kit's delay cells
+set hold_margin 10
+set hold_delay_cells {*/HB*_ASAP7_75t_L}
+
 # Global route
+# M6 is the only horizontal layer over the macros, where ingress buses of ports 1 and 2
+# cross the payload macros, so it keeps less in reserve than the other layers.
 set route_adjustment 0.25
+set m6_route_adjustment 0.15
+
+# Detailed route, with M1 left to pin access
+set bottom_signal_layer M2
+
+# Fillers and decaps of every Vt, since a gap next to an SLVT or RVT cell takes a filler
+# of the same implant
+set filler_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 
 # Repair
 set setup_margin 0
 set max_utilization 80
 
-# Scan chains, stitched by location after global placement once that stage exists
+# Scan chains, stitched by location after global placement
+# The chains fill four bands of four regions, each chain a serpentine through strips of
+# ten rows. The scan_en tree has buffers for 24 loads each on a 10 um grid at the leaves.
 set scan_chain_count 16
-set scan_stitch_stage ""
+set scan_chain_columns 4
+set scan_stitch_stage scan_stitch
+set scan_strip_height 2.7
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set scan_out_gate_cell AND2x2_ASAP7_75t_L
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_grid 10.0
+set scan_enable_fanout 24
 
 # Static IR at full load: cells share the estimate by their power at a uniform input
 # activity, macros take the specification's figures at full access

@@ -50,7 +50,7 @@ above 100%.
 Checks
 ------
 
-``make floorplan-check`` passes on both stages (26 s). ``make eqcheck`` proves the
+``make floorplan-check`` passes on both stages (26 s). ``make equivalence`` proves the
 netlist of global placement equal to the RTL (27 s), and ``EQ_STAGE=synth`` and
 ``EQ_STAGE=place`` the synthesized and the placed ones (31 s and 36 s). ``make early``
 fails ``sdc`` with the committed sign-off configuration and passes lock, placement,

@@ -2,3 +2,13 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,source
 first_synthesis,synth,16.9,0,,,,28469.7,RTL 5d69250 and uncommitted flow
 first_placement,global_place,-325.9,-7777.4,-275.0,,,30820,RTL 5d69250 and uncommitted flow
 first_placement,place,94.4,0,-275.0,58,,31111,RTL 5d69250 and uncommitted flow
+first_route,cts,30.3,0,10.0,,,30974,RTL f299cc8 and uncommitted flow
+first_route,global_route,23.4,0,10.0,5,,31092,RTL f299cc8 and uncommitted flow
+first_route,detail_route,4.7,0,10.0,,0,31100,RTL f299cc8 and uncommitted flow
+first_signoff,signoff func,23.0,0,6.4,,0,31100,RTL f299cc8 and uncommitted flow
+first_signoff,signoff shift,-10177.4,,-260.8,,0,31100,RTL f299cc8 and uncommitted flow
+first_signoff,cts,16.5,0,10.0,,,30903,RTL f299cc8 and uncommitted flow
+first_signoff,global_route,61.1,0,10.0,11,,31059,RTL f299cc8 and uncommitted flow
+first_signoff,detail_route,32.8,0,10.0,,0,31065,RTL f299cc8 and uncommitted flow
+first_signoff,signoff slack func,45.8,0,8.2,,0,31065,RTL f299cc8 and uncommitted flow
+first_signoff,signoff slack shift,-5498.7,,8.2,,0,31065,RTL f299cc8 and uncommitted flow

@@ -75,6 +75,38 @@ lassign $keepout_box ko_x0 ko_y0 ko_x1 ko_y1
 proc inside_keepout {box} {
     expr {[$box xMax] > $::ko_x0 && [$box xMin] < $::ko_x1 && [$box yMax] > $::ko_y0 && [$box yMin] < $::ko_y1}
 }
+# Routed wire of a net as boxes {level x0 y0 x1 y1}, one a segment or via
+proc wire_boxes {wire} {
+    set boxes {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    set level 0
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set layer [$decoder getLayer]
+            set level [expr {$layer eq "NULL" ? 0 : [$layer getRoutingLevel]}]
+            set previous {}
+        } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            lassign [$decoder getPoint] x y
+            if {[llength $previous]} {
+                lassign $previous px py
+                lappend boxes [list $level [expr {min($x, $px)}] [expr {min($y, $py)}] [expr {max($x, $px)}] [expr {max($y, $py)}]]
+            } else {
+                lappend boxes [list $level $x $y $x $y]
+            }
+            set previous [list $x $y]
+        } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL"} { set level [$layer getRoutingLevel] }
+        }
+    }
+    return $boxes
+}
+proc box_in_keepout {box} {
+    lassign $box level x0 y0 x1 y1
+    expr {$x1 > $::ko_x0 && $x0 < $::ko_x1 && $y1 > $::ko_y0 && $y0 < $::ko_y1}
+}
 proc covers_keepout {box} {
     expr {[$box xMin] <= $::ko_x0 && [$box xMax] >= $::ko_x1 && [$box yMin] <= $::ko_y0 && [$box yMax] >= $::ko_y1}
 }
@@ -110,7 +142,10 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL" && [inside_keepout [$wire getBBox]]} { lappend wires_in "[$net getName] signal wire" }
+    if {$wire eq "NULL"} continue
+    foreach box [wire_boxes $wire] {
+        if {[box_in_keepout $box] && [lindex $box 0] < 8} { lappend wires_in "[$net getName] signal wire"; break }
+    }
 }
 verdict [expr {![llength $wires_in]}] keepout-grid \
     "[llength $wires_in] supply shapes below M8 or vias in the keep-out[expr {[llength $wires_in] ? ", such as [lindex $wires_in 0]" : ""}]"
@@ -241,12 +276,9 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set op [$decoder next]] != 11} {
-        set layer [$decoder getLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal_level} {
-            lappend layer_faults "[$net getName] on [$layer getName]"
+    foreach box [wire_boxes $wire] {
+        if {[lindex $box 0] > $top_signal_level} {
+            lappend layer_faults "[$net getName] on level [lindex $box 0]"
             break
         }
     }
@@ -302,28 +334,57 @@ verdict [expr {$enable_faults == 0}] scan-enable "$enable_faults scan flops whos
 if {$scan_stitch_stage eq ""} {
     puts [format "%-4s %-22s %s" skip scan-chains "not stitched yet: no stitching stage in the flow settings"]
 } else {
+    # From a chain net, through buffers, a lockup latch and the gate that test_mode opens at
+    # scan_out, to the next SI pin or to the chain's scan_out
+    proc chain_successors {net chain} {
+        set flops {}
+        set end 0
+        set nets [list $net]
+        set seen {}
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach term [$net getBTerms] { if {[$term getName] eq "scan_out\[$chain\]"} { set end 1 } }
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} continue
+                set inst [$pin getInst]
+                set master [[$inst getMaster] getName]
+                set pin_name [[$pin getMTerm] getName]
+                set follow 0
+                if {[string match SDFH* $master]} {
+                    if {$pin_name eq "SI"} { lappend flops $inst }
+                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                    set follow 1
+                } elseif {[string match DLL* $master] && $pin_name eq "D"} {
+                    set follow 1
+                } elseif {[string match AND2* $master]} {
+                    foreach other [$inst getITerms] {
+                        if {[$other isInputSignal] && $other ne $pin && [lindex [source_port $other] 0] eq "test_mode"} { set follow 1 }
+                    }
+                }
+                if {!$follow} continue
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+                }
+            }
+        }
+        list $flops $end
+    }
     set chained 0
     for {set chain 0} {$chain < $target_chains} {incr chain} {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set length 0
-        set end ""
-        for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
-            set next ""
-            foreach term [$net getBTerms] { if {[$term getName] eq "scan_out\[$chain\]"} { set end [$term getName] } }
-            if {$end ne ""} break
-            foreach pin [$net getITerms] {
-                set master [[[$pin getInst] getMaster] getName]
-                if {[string match SDFH* $master] && [[$pin getMTerm] getName] eq "SI"} { set next [[$pin getInst] findITerm QN]; incr length; break }
-                if {[regexp {^(BUF|INV|HB)} $master] && [$pin isInputSignal]} {
-                    foreach out [[$pin getInst] getITerms] { if {[$out isOutputSignal]} { set next $out } }
-                    break
-                }
-            }
-            if {$next eq ""} break
-            set net [$next getNet]
+        set state broken
+        while {$net ne "NULL" && $length < 100000} {
+            lassign [chain_successors $net $chain] flops end
+            if {$end && ![llength $flops]} { set state ok; break }
+            if {[llength $flops] != 1} break
+            incr length
+            set net [[[lindex $flops 0] findITerm QN] getNet]
         }
-        if {$end ne "" && $length > 0} { incr chained }
-        puts [format "     chain %2d: %d flops%s" $chain $length [expr {$end eq "" ? ", broken" : ""}]]
+        if {$state eq "ok" && $length > 0} { incr chained }
+        puts [format "     chain %2d: %d flops%s" $chain $length [expr {$state eq "ok" ? "" : ", broken"}]]
     }
     verdict [expr {$chained == $target_chains}] scan-chains "$chained of $target_chains chains run from scan_in to scan_out"
 }
