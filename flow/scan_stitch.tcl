@@ -14,7 +14,7 @@ proc centre {inst} {
     set box [$inst getBBox]
     list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-proc buffer_like {master} { regexp {^(BUF|INV|HB)} $master }
+proc buffer_like {master} { regexp {^(BUF|INV|CKINV|HB)} $master }
 proc driver_of {net} {
     foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { return $pin } }
     return ""
@@ -237,7 +237,7 @@ while {[llength $nets]} {
             lappend old_cells $inst
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend nets [list [$out getNet] [expr {$inversions + [string match INV* [[$inst getMaster] getName]]}]]
+                    lappend nets [list [$out getNet] [expr {$inversions + [string match *INV* [[$inst getMaster] getName]]}]]
                 }
             }
         } elseif {$inversions % 2} {

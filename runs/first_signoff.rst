@@ -175,8 +175,32 @@ Target                      Time
 ``make picture``            25 s
 ==========================  ========
 
+While these records were written, the working tree's functional constraints began to
+time the scan ports as well (``func.sdc`` sources ``scan.tcl``) and the crossing bound took
+the core period. The flow frees ``scan_en`` and ``test_mode``, so its global placement then
+saw a 5 ns ``scan_en`` budget against the 914 ps core period (-4,567 ps, 20.8% SLVT),
+and its repair put a clock inverter (CKINVDCx16) into ``scan_en``, which the stitching did
+not take for a buffer and stopped on. The setup-only false paths on the scan ports above
+keep these budgets out of the flow, the stitching and the floorplan check now pass clock
+inverters too, and the layout was built once more on those constraints:
+
+=============  =======  =======  ========  ======  =========  ========  ==========
+Stage          WNS ps   TNS ps   Hold ps   Cells   Area um2   Overflow  Router DRC
+=============  =======  =======  ========  ======  =========  ========  ==========
+cts            +14.7    0        +10.0     67,479  30,935
+global_route   +15.5    0        +10.0     70,095  31,127     12
+detail_route   +11.1    0        +10.0     70,203  31,134               0
+=============  =======  =======  ========  ======  =========  ========  ==========
+
+On that layout the scan shift, the reset check, both equivalence proofs and the floorplan
+check pass. Sign-off could not be run on it, because the working tree then held both
+``tb/pending`` and ``signoff/pending``::
+
+    SIGNOFF ERROR: there are two lists of open items, tb/pending and signoff/pending; keep one
+
 Not run again after the fixes: the whole sign-off run (power, IR with the moved feed
-points, structure, constrained and the rest), and ``make signoff`` as one target.
+points, structure, constrained and the rest), sign-off timing of the last layout, and
+``make signoff`` as one target.
 
 Open items
 ----------

@@ -12,3 +12,6 @@ first_signoff,global_route,61.1,0,10.0,11,,31059,RTL f299cc8 and uncommitted flo
 first_signoff,detail_route,32.8,0,10.0,,0,31065,RTL f299cc8 and uncommitted flow
 first_signoff,signoff slack func,45.8,0,8.2,,0,31065,RTL f299cc8 and uncommitted flow
 first_signoff,signoff slack shift,-5498.7,,8.2,,0,31065,RTL f299cc8 and uncommitted flow
+first_signoff,cts,14.7,0,10.0,,,30935,RTL f299cc8 and uncommitted flow and constraints
+first_signoff,global_route,15.5,0,10.0,12,,31127,RTL f299cc8 and uncommitted flow and constraints
+first_signoff,detail_route,11.1,0,10.0,,0,31134,RTL f299cc8 and uncommitted flow and constraints

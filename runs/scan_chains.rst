@@ -16,9 +16,9 @@ The other ``clk`` flops fill four bands from south to north, each cut into four 
 of equal count, so the 16 chains hold 1,017 or 1,018 flops each::
 
     Scan: 16280 scan flops, 87 of them on pclk
-    Scan: chain 15 passes from pclk to clk through scan_lockup_15 after u_apb_bridge.req_wdata\[5\]$_DFF_P_
+    Scan: chain 15 passes from pclk to clk through scan_lockup_15 after u_apb_bridge.end_ready$_DFF_P_
     Scan: 16 chains of 1017 to 1018 flops
-    Scan: scan_en level 0, 849 buffers for 16568 loads
+    Scan: scan_en level 0, 846 buffers for 16568 loads
 
 Within a region the flops of one clock gate stay together, each group a serpentine
 through strips of ten rows. A DLLx1 latch, open while ``pclk`` is low, sits where chain 15

@@ -315,8 +315,8 @@ proc source_port {iterm} {
         foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
         if {$driver eq ""} break
         set master [[[$driver getInst] getMaster] getName]
-        if {![regexp {^(BUF|INV|HB)} $master]} break
-        if {[string match INV* $master]} { incr inversions }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} break
+        if {[string match *INV* $master]} { incr inversions }
         set input ""
         foreach pin [[$driver getInst] getITerms] { if {[$pin isInputSignal]} { set input $pin } }
         set net [$input getNet]
@@ -354,7 +354,7 @@ if {$scan_stitch_stage eq ""} {
                 set follow 0
                 if {[string match SDFH* $master]} {
                     if {$pin_name eq "SI"} { lappend flops $inst }
-                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                     set follow 1
                 } elseif {[string match DLL* $master] && $pin_name eq "D"} {
                     set follow 1
