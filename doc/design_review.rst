@@ -10,7 +10,8 @@ service.
 
 Each fix is now part of the design specification. Bench runs are named as in
 the run list of the testbench README (tb/), and the names may still change
-there. Checks marked planned do not exist yet.
+there. Checks marked planned do not exist yet. Where a run has not passed, the
+row says so, and the open item stands in the sign-off pending list.
 
 Review of the plan
 ------------------
@@ -56,7 +57,7 @@ Review of the plan
        ``ingN_valid`` and the write pointer for the write side, the arbiter's
        write decision and APB strobes for the rest.
      - ``+test=two_port`` (arrivals in ungranted cycles), gated-flop script
-       on the synthesized netlist (planned)
+       ``scripts/gated_flops.py`` (99.29% on the synthesized netlist)
    * - DR-4
      - Serious
      - Gated flops never saw the synchronous reset. At power-up with no valid
@@ -64,8 +65,10 @@ Review of the plan
        mid-traffic leaves queue pointers non-empty, and stale beats leave
        after it.
      - The synchronous reset is ORed into every gate enable.
-     - ``+test=reset`` (core reset in mid-traffic), four-state reset
-       simulation (planned), gate-level simulation from all ones (planned)
+     - ``+test=resets`` (core reset in mid-traffic; fails on the RTL and is
+       listed open), four-state reset simulation ``scripts/reset_x_check.py``
+       (no unknown control output on RTL and netlists), sign-off gate-level
+       simulation from all ones (passed in the first whole run)
    * - DR-5
      - Serious
      - Ports accepted transfers in reset. With a plain two-flop synchronizer,
@@ -74,7 +77,7 @@ Review of the plan
        accesses for two ``pclk`` edges after ``presetn`` fell.
      - Reset synchronizers assert at once and release after two edges, and
        their outputs block ``ingN_ready`` and the bridge without a clock edge.
-     - ``+test=reset`` (transfers around both reset edges, an access in the
+     - ``+test=resets`` (transfers around both reset edges, an access in the
        first cycle after each reset)
    * - DR-6
      - Serious
@@ -84,7 +87,7 @@ Review of the plan
      - The acknowledge carries an error bit. A request that the core finds
        raised when it leaves reset is answered with an error and not
        executed.
-     - ``+test=reset`` (write straddling a short core reset, then read back)
+     - ``+test=resets`` (write straddling a short core reset, then read back)
    * - DR-7
      - Serious
      - A slot-table macro stayed enabled at idle. Stopping traffic by swapping
@@ -92,8 +95,8 @@ Review of the plan
      - Grant flags per bank, now one per slot so that they stay exact. The
        bank is read only when the slot's flag is set, the table is valid and
        some port is enabled.
-     - ``+test=idle``, with the power script checking every macro enable low
-       in its activity (planned)
+     - ``+test=idle``, with ``scripts/macro_idle.py`` checking every macro
+       enable low in its activity (none enabled on RTL and netlist)
    * - DR-8
      - Serious
      - Cell budget. The plan's lines gave 48,000 cells before buffering.
@@ -104,8 +107,9 @@ Review of the plan
        macro clock pins hang on the register tree and delay cells are allowed
        for hold. NMON is set from the first synthesis, and the planned size
        is corrected if still off.
-     - Cell counts at first synthesis and after placement in the run table
-       (planned, first synthesis)
+     - Cell counts at first synthesis and after placement in the run
+       records "First synthesis of the RTL" and "Monitor count": NMON is 12,
+       and the placed block still holds 60,960 cells
    * - DR-9
      - Serious
      - The parity check between T4 and T5 does not fit. Clock-to-Q, wire, 6:1
@@ -124,8 +128,9 @@ Review of the plan
      - Wide M8 and M9 meshes at a tight pitch, via stacks on all four sides
        of the keep-out, bumps modelled as source points on the M9 straps
        under their pads, IR analysed on the first placed design.
-     - Early IR run on the placed design (planned), sign-off ``ir`` check
-       (planned at the first full pass), full-load IR map
+     - Early IR run on the placed design (``make ir``: 1.59% VDD and 1.76%
+       VSS, estimate), sign-off ``ir`` check (errored in the first whole run,
+       listed open), full-load IR map (planned)
    * - DR-11
      - Minor
      - The pipeline table charged the wire from the middle band to the buffer
@@ -138,7 +143,7 @@ Review of the plan
      - Changing one queue's region stopped both of its ports, about three
        frames of every client on them.
      - Per-queue enables.
-     - ``+test=queue_change`` (one queue added and one removed while the
+     - ``+test=queues`` (one queue added and one removed while the
        others keep every beat)
    * - DR-13
      - Minor
@@ -196,7 +201,9 @@ Manosque-XSW interface.
      - Address, data and direction are held in ``pclk`` flops that
        ``presetn`` does not reset, from before the request until the
        acknowledge is low again. The access completes as presented.
-     - ``+test=reset``, with the APB pins cleared together with ``presetn``
+     - ``+test=resets`` (a write cut by ``presetn``; the bench clears psel and
+       penable with ``presetn`` but not yet the address and data, so the case
+       is only partly shown, and the run fails elsewhere and is listed open)
    * - R2-3
      - Serious
      - A table write while a swap is pending lands in the bank about to go
@@ -215,7 +222,7 @@ Manosque-XSW interface.
        before enabling pass.
      - Clearing a queue's enable empties it, staged beats included, so an
        enabled queue always starts empty.
-     - ``+test=queue_change``
+     - ``+test=queues``
    * - R2-5
      - Serious
      - With one 5G client in slots 10 and 66, slot 0 has no beats, and an
