@@ -16,6 +16,7 @@ PLACED_STAGE ?= scan_stitch
 IR_STAGE ?= place
 
 include tools/tools.mk
+include tools/measure.mk
 
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
@@ -25,7 +26,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := constraints/func.sdc
 
-.PHONY: ci power-sources synth synth-units floorplan place cts global-route route gds picture ci-flow ci-function equivalence early \
+.PHONY: ci measure gated-flops vt-share macro-idle power-ratios power-sources synth synth-units floorplan place cts global-route route gds picture ci-flow ci-function equivalence early \
     floorplan-check scan-shift reset-x signoff ir congestion clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -128,6 +129,37 @@ EQ_NETLIST := $(if $(filter synth,$(EQ_STAGE)),$(SYNTH_NETLIST),$(FLOW_DIR)/$(EQ
 equivalence: $(if $(filter synth,$(EQ_STAGE)),$(SYNTH_NETLIST),$(FLOW_DIR)/$(EQ_STAGE).odb)
 	$(EQUIV) $(TOP) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/equivalence/$(EQ_STAGE) $(RTL_FILES)
 
+# Measurements on a netlist with the bench's activity: gated flops, Vt shares, macro
+# enables at idle and the power ratios of the three workloads at the typical corner
+MEASURE := $(BUILD)/measure
+MEASURE_STAGE ?= final
+MEASURE_NETLIST ?= $(if $(filter synth,$(MEASURE_STAGE)),$(SYNTH_NETLIST),$(FLOW_DIR)/$(MEASURE_STAGE).v)
+
+gated-flops:
+	python3 scripts/gated_flops.py $(MEASURE_NETLIST)
+
+vt-share:
+	python3 scripts/vt_share.py $(MEASURE_NETLIST)
+
+$(MEASURE)/$(MEASURE_STAGE)/%.saif: $(MEASURE_NETLIST)
+	$(BENCH_RUNS) gate $(MEASURE_NETLIST) $* $(@D)
+
+macro-idle: $(MEASURE)/$(MEASURE_STAGE)/idle.saif
+	$(BENCH_RUNS) rtl idle $(MEASURE)/rtl
+	python3 scripts/macro_idle.py $(MEASURE)/rtl/idle.vcd --log $(MEASURE)/rtl/idle.log
+	python3 scripts/macro_idle.py $(MEASURE)/$(MEASURE_STAGE)/idle.saif
+
+power-ratios: $(foreach run,idle two_port workload,$(MEASURE)/$(MEASURE_STAGE)/$(run).saif)
+	python3 scripts/power_ratios.py $(MEASURE_NETLIST) --activity $(MEASURE)/$(MEASURE_STAGE)
+
+measure:
+	status=0; \
+	$(MAKE) gated-flops || status=1; \
+	$(MAKE) vt-share || status=1; \
+	$(MAKE) macro-idle || status=1; \
+	$(MAKE) power-ratios || status=1; \
+	exit $$status
+
 # The test command: every CI step
 ci:
 	bash scripts/ci.sh
@@ -148,8 +180,7 @@ signoff:
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) floorplan-check PLACED_STAGE=final || status=1; \
-	python3 scripts/vt_share.py $(FLOW_DIR)/final.v || status=1; \
-	python3 scripts/gated_flops.py $(FLOW_DIR)/final.v || status=1; \
+	$(MAKE) measure MEASURE_STAGE=final || status=1; \
 	exit $$status
 
 floorplan-check: $(FLOW_DIR)/$(PLACED_STAGE).odb
