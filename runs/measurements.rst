@@ -105,3 +105,25 @@ Not checked
   ``tb/xsw_tb.sv``). With tracing turned off in the testbench files it built in 15 minutes
   but left out every single instance of the design, such as ``u_slot_table``. The simulator
   gives the RTL dumps instead, in under two seconds a run.
+
+On the routed netlist
+---------------------
+
+Source: the routed netlist built from commit 6cce738 (``build/flow/final.v``), scripts of
+commit 3ef44a6, run from a clean clone with ``make gated-flops vt-share power-ratios
+macro-idle MEASURE_STAGE=final``. Power is at the typical corner with the activity of the
+bench windows on the netlist, without parasitics, so it is an estimate. The clock tree
+now takes most of the idle power, which raised the idle ratio from 3.4% to 12.7%.
+
+==========================  ===========  ==============
+Figure                      Target       Routed netlist
+==========================  ===========  ==============
+gated_flop_pct              >= 95%       99.32%
+slvt_pct                    <= 28%       1.66%
+macro_enables_at_idle       0            0
+cell power, full load       (none)       17.42 mW
+power_idle_pct              <= 15%       12.68%
+power_two_port_pct          <= 45%       43.05%
+==========================  ===========  ==============
+
+Both ratios pass, with 2.3 and 1.9 points to spare. The two-port ratio is the tighter.
