@@ -14,4 +14,7 @@ source [file join $constraints ports.tcl]
 source [file join $constraints resets.tcl]
 # The scan ports keep their tester budgets, so the first link of each chain stays timed
 source [file join $constraints scan.tcl]
+# scan_en is held at 0 here, so the scan flops take D and nothing moves from the scan
+# inputs to the SI pins; their setup belongs to the shift mode, and hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 source [file join $constraints crossings.tcl]
