@@ -189,8 +189,9 @@ Manosque-XSW interface.
      - Per ingress, at most two reads in any three slots and nine in any 14,
        cyclic and across every seam, and 40 per table (interface, Traffic
        rules). The backlog search covers two tables and their seam.
-     - model/backlog_search.py, the model's table rule check,
-       ``+test=overflow``
+     - model/backlog_search.py (at most three beats staged; it finds an
+       overflow without the rule of nine in 14), the model's table rule
+       check, ``+test=overflow``
    * - R2-2
      - Serious
      - An APB reset during a write. The core took address and data straight
