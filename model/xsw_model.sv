@@ -771,7 +771,7 @@ package xsw_model_pkg;
         out_reset = 1'b1;
         if (sync2)
           r_edge = n;
-        if (win_active)
+        if (win_active && rst_low)
           win_reset_seen = 1'b1;
         evaluate_window();
         return;
@@ -1032,7 +1032,14 @@ package xsw_model_pkg;
     function void evaluate_window();
       if (!win_active)
         return;
-      if (win_reset_seen || !sync2) begin
+      if (win_reset_seen) begin
+        win_can_err = 1'b1;
+        if (!win_write)
+          win_expect.push_back('{1'b1, '0, '0, '0});
+        return;
+      end
+      // Released but not yet out of reset: the request may or may not be refused
+      if (!sync2) begin
         win_can_err = 1'b1;
         if (!win_write)
           win_expect.push_back('{1'b1, '0, '0, '0});
@@ -1072,7 +1079,7 @@ package xsw_model_pkg;
       win_reg = r;
       win_can_ok = 1'b0;
       win_can_err = 1'b0;
-      win_reset_seen = !sync2;
+      win_reset_seen = rst_low;
       win_open = now;
       win_expect.delete();
       evaluate_window();

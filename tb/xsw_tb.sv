@@ -146,8 +146,6 @@ module xsw_tb;
         drive_dest[p] = 3'(src_dests[p][src_turn[p] % src_dest_count[p]]);
         src_turn[p]++;
         drive_data[p] = random.beat();
-        if ($test$plusargs("trace"))
-          $display("TRACE edge %0d port %0d dest %0d low word %h", n, p, drive_dest[p], drive_data[p][63:0]);
       end
       presented[p] = {presented[p][12:0], drive_valid[p]};
       ing_valid[p] = drive_valid[p];
@@ -205,7 +203,8 @@ module xsw_tb;
       flush_model_errors();
       #0.2;
       drive_next(edge_count + 1);
-      #0.02;
+      // Sampled just before the edge, so that an asynchronous reset in the cycle is seen
+      #(period_ns / 2.0 - 0.25);
       ready_sample = ing_ready;
     end
   endtask
@@ -393,11 +392,12 @@ module xsw_tb;
     write(A_QUEUE_EN + 4 * p, 32'(mask));
   endtask
 
-  task automatic load_table(table_t entries);
+  // Entries that the shadow bank already holds are skipped unless every entry is asked for
+  task automatic load_table(table_t entries, bit every_entry = 1'b0);
     bit shadow;
     for (int s = 0; s < SLOTS; s++) begin
       shadow = !model.active;
-      if (model.bank_known[shadow][s] && model.bank[shadow][s] === entries[s])
+      if (!every_entry && model.bank_known[shadow][s] && model.bank[shadow][s] === entries[s])
         continue;
       write(A_TABLE + 8 * s, entries[s][31:0]);
       write(A_TABLE + 8 * s + 4, entries[s][63:32]);
@@ -580,26 +580,19 @@ module xsw_tb;
   endtask
 
   // Each reset alone in mid-traffic
-  task automatic reset_traffic_setup();
+  task automatic reset_traffic_setup(bit every_entry = 1'b1);
     table_t entries;
     entries = add_client(empty_table(), spread(20, 0), 0, '{2});
     entries = add_client(entries, spread(20, 3), 1, '{0});
     entries = add_client(entries, spread(12, 7), 5, '{5});
-    if ($test$plusargs("slot0")) entries[0] = make_grant('0, 3, 3);
-    if ($test$plusargs("no5")) entries = add_client(add_client(empty_table(), spread(20, 0), 0, '{2}), spread(20, 3), 1, '{0});
-    if ($test$plusargs("only5")) entries = add_client(empty_table(), spread(12, 7), 5, '{5});
-    if ($test$plusargs("only0")) entries = add_client(empty_table(), spread(20, 0), 0, '{2});
     set_region(0, 2, 0, 64);
     set_region(1, 0, 64, 64);
-    if (!$test$plusargs("noq5")) set_region(5, 5, 200, 56);
+    set_region(5, 5, 200, 56);
     set_queue_enables(0, 6'b000100);
     set_queue_enables(1, 6'b000001);
-    if (!$test$plusargs("noq5")) set_queue_enables(5, 6'b100000);
-    load_table(entries);
-    if ($test$plusargs("allports")) write(A_PORT_EN, 32'b111111); else
+    set_queue_enables(5, 6'b100000);
+    load_table(entries, every_entry);
     write(A_PORT_EN, 32'b100011);
-    if ($test$plusargs("early")) reset_traffic_on();
-    if ($test$plusargs("late")) wait_frames(2);
     request_swap();
   endtask
 
@@ -684,9 +677,10 @@ module xsw_tb;
     // A write straddling a short core reset is refused and not executed
     fork
       write_status(mon_address(2, 1), 32'h3333, err);
+      // rst_n falls within a clk cycle of the first access-phase edge, with the request raised and not yet executed
       begin
-        @(posedge apb_psel);
-        #2.0;
+        @(posedge apb_penable);
+        #9.0;
         set_rst_n(1'b0);
         wait_cycles(4);
         set_rst_n(1'b1);
@@ -698,6 +692,13 @@ module xsw_tb;
     read(mon_address(2, 1), value);
     reset_traffic_setup();
     wait_frames(2);
+    read_levels(0);
+
+    // The macros keep the table through a core reset, so a swap alone brings it back
+    core_reset(10);
+    reset_traffic_setup(1'b0);
+    reset_traffic_on();
+    wait_frames(3);
     read_levels(0);
   endtask
 
@@ -833,11 +834,13 @@ module xsw_tb;
     read_levels(0);
     read_levels(2);
     read_counters();
+    check(model.drop_must[10] && model.drops_total[1] > 0, "no region-full or destination drops seen");
 
     // Queue (0,2) builds a backlog, then is removed
     set_dests(0, '{2, 1, 2, 3, 2});
     wait_frames(2);
     read(queue_level_address(0, 2), value);
+    check(model.level[0][2] > 5, "queue (0,2) has no backlog to discard");
     set_dests(0, '{1, 3});
     wait_cycles(4);
     set_queue_enables(0, 6'b001010);
@@ -890,6 +893,8 @@ module xsw_tb;
     wait_frames(3);
     read_counters();
     check(model.drops_total[0] == 0, "the legal stress table dropped beats");
+    check(model.fifo_peak[0] == 3, $sformatf("the stress table staged at most %0d beats, the search gives 3",
+                                             model.fifo_peak[0]));
     $display("staging FIFO of port 0 under the stress table: at most %0d beats", model.fifo_peak[0]);
 
     illegal = empty_table();
@@ -957,6 +962,7 @@ module xsw_tb;
       polls++;
     end while (!value[16] && polls < 80);
     check(value[16] == 1'b1, "memory BIST did not finish");
+    read(A_BIST_STATUS, value);
     read(A_BIST_CTRL, value);
   endtask
 

@@ -115,26 +115,28 @@ package xsw_tb_pkg;
     return entries;
   endfunction
 
-  // Densest legal reads of buffer 0: nine in fourteen, two in three, 40 in all
-  function automatic pattern_t stress_reads();
-    pattern_t flags;
-    string period;
-    int count;
-    period = "11011011011010";
-    count = 0;
-    for (int s = 0; s < SLOTS; s++) begin
-      flags[s] = count < 40 && period[s % 14] == "1";
-      count += flags[s];
-    end
-    return flags;
+  // Shortest path to the worst backlog (three beats staged) found by the backlog
+  // search, laid into five 20-slot blocks of one frame. A read of slot s reserves the
+  // buffer at the same edge as a transfer in phase s + 4, hence the shift.
+  localparam string WORST_TRANSFERS = "1010101010";
+  localparam string WORST_READS = "0011011011";
+
+  function automatic bit worst_block(string flags, int phase);
+    return phase < 100 && phase % 20 < 10 && flags[phase % 20 % 10] == "1";
   endfunction
 
   function automatic table_t stress_table();
-    return add_client(empty_table(), stress_reads(), 0, '{0, 1, 2, 3, 4, 5});
+    pattern_t flags;
+    for (int s = 0; s < SLOTS; s++)
+      flags[s] = worst_block(WORST_READS, s);
+    return add_client(empty_table(), flags, 0, '{0, 1, 2, 3, 4, 5});
   endfunction
 
   function automatic pattern_t stress_arrivals();
-    return spread(40, 0);
+    pattern_t flags;
+    for (int s = 0; s < SLOTS; s++)
+      flags[s] = worst_block(WORST_TRANSFERS, (s - 4 + SLOTS) % SLOTS);
+    return flags;
   endfunction
 
 endpackage
