@@ -86,8 +86,13 @@ Review of the plan
        ``apb_pslverr``.
      - The acknowledge carries an error bit. A request that the core finds
        raised when it leaves reset is answered with an error and not
-       executed.
-     - ``+test=resets`` (write straddling a short core reset, then read back)
+       executed. The bridge catches the core reset in flops that the reset
+       clears at once, so a reset shorter than a ``pclk`` period is seen, and
+       the core executes no request until it has seen the bridge's reset
+       status low and high again (see B-1 below).
+     - ``+test=resets`` (write straddling a short core reset, then read
+       back); the bridge's unit test (short resets before and after the
+       request rises)
    * - DR-7
      - Serious
      - A slot-table macro stayed enabled at idle. Stopping traffic by swapping
@@ -246,3 +251,48 @@ Manosque-XSW interface.
        table invalid and clears swap pending. Parity is odd.
      - ``+test=bist`` (refused while a port is enabled, table invalid and
        queues empty afterwards)
+
+Findings of the bench
+---------------------
+
+The self-checking bench found two more faults in the RTL after the reviews
+above. Both were fixed in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B-1
+     - Serious
+     - A write whose transfer is open when a core reset of four ``clk``
+       cycles comes. The bridge sampled the core reset with a plain two-flop
+       synchronizer, so a reset shorter than a ``pclk`` period could pass
+       unseen, and a request raised just after the core had left reset was
+       executed while the host expected an error. With the reset caught, the
+       bridge still learned of it two ``pclk`` edges late, so the request
+       could be executed and then answered with ``apb_pslverr``: the DR-6
+       contradiction again.
+     - The core reset clears two catch flops in the ``pclk`` domain at once,
+       whose output is synchronized again; a transfer that sees the reset
+       status low at any edge ends with ``apb_pslverr``. The status goes back
+       to the core, which after its reset executes no request until it has
+       seen the status low and then high: a request raised before the bridge
+       knew of the reset is answered with the error bit and not executed.
+     - ``+test=resets`` (write straddling a short core reset); the bridge's
+       unit test (40 short resets in the setup phase and first wait state)
+   * - B-2
+     - Minor
+     - The interface kept the macro contents through a core reset but
+       cleared the per-slot grant flags, so a table kept in a bank was never
+       read after a swap unless software wrote every entry again. Software
+       that relied on the kept table sent idles in every granted slot.
+     - The grant flags describe the entries held in the banks and are kept
+       with them: they have no reset, and only a BIST start clears them. A
+       bank still becomes valid only through a swap.
+     - ``+test=resets`` (a core reset, then a swap of the kept table with no
+       entry written again)

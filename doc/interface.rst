@@ -144,13 +144,16 @@ act directly.
        counters and monitors are zero. ``egrN_valid`` and ``egr_sof`` are low
        from the first edge of ``clk`` after ``rst_n`` falls. The contents of
        the macros are kept but are unused, because no queue holds an entry
-       and no bank is valid.
+       and no bank is valid. Both slot-table banks and their entries are
+       kept, so a swap after the reset makes the shadow bank live again.
    * - ``rst_n`` released
      - The core leaves reset at the second edge of ``clk`` after ``rst_n``
        rises. ``ingN_ready`` stays low until software enables port N. APB
        accesses end with ``apb_pslverr`` until the release has been
-       synchronized to ``pclk`` (at most two ``pclk`` edges more). A request
-       that the core finds raised when it leaves reset is answered with the
+       synchronized to ``pclk`` (at most four ``pclk`` edges more) and the
+       bridge's reset status has crossed back to the core (two ``clk`` edges
+       more). A request that the core finds raised when it leaves reset, or
+       that it sees before that status has crossed back, is answered with the
        error bit and is not executed.
    * - ``presetn`` low
      - The APB bridge returns to idle at once: ``apb_pready`` and
@@ -164,8 +167,9 @@ act directly.
        any access of the previous request. An access started earlier waits
        with ``apb_pready`` low.
 
-An access that is still waiting for the core when ``rst_n`` falls ends with
-``apb_pslverr``, and the core does not execute it.
+An access that is open when ``rst_n`` falls, from its setup phase to its end,
+ends with ``apb_pslverr``, and the core does not execute it. This holds for a
+core reset of any length, shorter than a ``pclk`` period included.
 
 APB access
 ----------
@@ -482,9 +486,11 @@ Register details
   resets to zero. ``TABLE_HI[S]`` stores that register and its own word into
   entry S. Reads of the table during BIST return zero without an error.
 - An entry counts as granting only once it has been written through
-  ``TABLE_HI`` since the last core reset or BIST start. An entry not written
-  since then is never read, whatever the macro holds, and reads back
-  undefined.
+  ``TABLE_HI`` since power-up or the last BIST start. A core reset keeps the
+  entries of both banks and whether each one grants. An entry not written
+  since power-up or BIST is never read once BIST has run, and reads back
+  undefined; after power-up, software writes every entry of a bank before
+  the swap that makes it live.
 - Bank 0 is active after reset, so the first table is written into bank 1.
   A BIST start keeps the active bank number.
 - A beat dropped for its destination or a disabled queue counts only in

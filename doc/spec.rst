@@ -262,7 +262,9 @@ swap. The swap takes effect at the next frame boundary, when the slot counter
 passes from 111 to 0, and slot 0 is the first slot read from the new bank.
 
 Each bank has a grant flag per slot, set when its entry has at least one valid
-grant (grant bit set and an ingress number from 0 to 5). The flag is rewritten
+grant (grant bit set and an ingress number from 0 to 5). The flags describe
+the entries held in the banks, so like the macro contents they have no reset
+and are kept through a core reset; a BIST start clears them. The flag is rewritten
 with each write of the entry and stays exact when a grant is overwritten by an
 entry without one. A single flag per bank would stay set after the last grant
 was removed. The active bank is read in a slot only when the table is valid,
@@ -352,7 +354,10 @@ at a wrong address.
 
 The reset-status synchronizers bring the state of the core reset into the
 ``pclk`` domain, where the bridge uses it to refuse accesses while the core is
-in reset or its release has not yet been seen.
+in reset or its release has not yet been seen: catch flops cleared at once by
+the core reset, then an ``xsw_sync``. That synchronized status goes back to the
+core through one more ``xsw_sync``, so that the core can tell a request raised
+before the bridge saw its reset (see Resets).
 
 Resets
 ~~~~~~
@@ -366,11 +371,19 @@ scan flop with an asynchronous reset. The synchronous reset is also ORed into
 every clock-gate enable, or gated registers would never see it.
 
 A core reset alone clears the core registers. Queues are then empty and the
-table has no valid bank, while the macro contents are kept but unreachable. The
-bridge sees the core reset through its status synchronizer and answers with
-``apb_pslverr``. A request that the core finds raised when it leaves reset is
-answered with the error bit and not executed. The bridge has already ended that
-access with an error, and executing it would contradict the response.
+table has no valid bank, while the macro contents and the grant flags that
+describe them are kept: a swap after the reset makes the kept shadow bank live
+again. The core reset clears two catch flops in the ``pclk`` domain at once
+(a second ``xsw_reset_sync``), whose output is synchronized again, so the
+bridge sees a core reset of any length and ends every transfer open at that
+time with ``apb_pslverr``. A request that the core finds raised when it leaves
+reset is answered with the error bit and not executed. The bridge has already
+ended that access with an error, and executing it would contradict the
+response. Because the bridge learns of a short reset up to two ``pclk`` edges
+late, it may raise a request after the core has already left reset. The
+bridge's synchronized reset status therefore crosses back to the core, which
+after its reset executes no request until it has seen that status low and then
+high; earlier requests are answered with the error bit.
 
 An APB reset alone returns the bridge to idle. The core knows nothing of it,
 and a request already passed on completes with the held address and data and

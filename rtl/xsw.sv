@@ -116,6 +116,7 @@ module xsw #(
   logic               active_bank;
 
   logic               req;
+  logic               bridge_ready;
   logic [11:0]        req_addr;
   logic [31:0]        req_wdata;
   logic               req_write;
@@ -372,6 +373,7 @@ module xsw #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
+    .bridge_ready      (bridge_ready),
     .req               (req),
     .req_addr          (req_addr),
     .req_wdata         (req_wdata),
@@ -420,6 +422,7 @@ module xsw #(
     .pclk      (pclk),
     .presetn   (apb_rst_n),
     .scan_en   (scan_en),
+    .test_mode (test_mode),
     .psel      (apb_psel),
     .penable   (apb_penable),
     .pwrite    (apb_pwrite),
@@ -429,6 +432,7 @@ module xsw #(
     .pready    (apb_pready),
     .pslverr   (apb_pslverr),
     .core_rst_n(core_rst_n),
+    .core_ready(bridge_ready),
     .req       (req),
     .req_addr  (req_addr),
     .req_wdata (req_wdata),

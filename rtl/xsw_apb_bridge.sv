@@ -3,10 +3,16 @@
 // waits for the synchronized ack, whose error bit and read data end the transfer. A core reset
 // seen while waiting ends the access with pslverr and drops req. After presetn, or after such an
 // abandoned request, we wait for the core's ack to stay low before taking the next access.
+// The core reset clears a pair of catch flops in the pclk domain at once, so a core reset shorter
+// than a pclk period is still seen, and a transfer that was open when it came ends with pslverr
+// even if it had not yet been passed to the core. The synchronized status also goes back to the
+// core, which executes no request after its reset until it has seen this status low and high
+// again: a request raised before the bridge knew of the reset is thus answered with an error.
 module xsw_apb_bridge (
   input  logic        pclk,
   input  logic        presetn,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -16,6 +22,7 @@ module xsw_apb_bridge (
   output logic        pready,
   output logic        pslverr,
   input  logic        core_rst_n,
+  output logic        core_ready,
   output logic        req,
   output logic [11:0] req_addr,
   output logic [31:0] req_wdata,
@@ -35,7 +42,8 @@ module xsw_apb_bridge (
 
   state_t      state;
   logic [1:0]  settle_count;
-  logic        core_ready;
+  logic        core_up;
+  logic        reset_in_transfer;
   logic        ack_seen;
   logic        launch;
   logic        reject;
@@ -48,10 +56,21 @@ module xsw_apb_bridge (
   logic        response_gclk;
 
   // Crossing synchronizers
+  // The core reset clears the catch flops at once and they release at pclk edges; their output
+  // falls asynchronously, so it is synchronized again before the state machine reads it.
+  xsw_reset_sync u_core_reset_catch (
+    .clk      (pclk),
+    .arst_n   (core_rst_n),
+    .test_mode(test_mode),
+    .rst_n    (core_up)
+  );
+
+  // No reset: the status follows the core at every pclk edge, APB reset or not, so the core
+  // always sees the low that tells it the bridge has noticed its reset.
   xsw_sync u_core_reset_sync (
     .clk  (pclk),
-    .rst_n(presetn),
-    .d    (core_rst_n),
+    .rst_n(1'b1),
+    .d    (core_up),
     .q    (core_ready)
   );
 
@@ -64,7 +83,7 @@ module xsw_apb_bridge (
 
   // Access events
   assign launch = state == IDLE && psel && !(penable && end_ready);
-  assign reject = state == ARMED && !core_ready;
+  assign reject = state == ARMED && (!core_ready || reset_in_transfer);
   assign abandon = state == REQUEST && !core_ready;
   assign answer = state == REQUEST && core_ready && ack_seen;
 
@@ -120,6 +139,16 @@ module xsw_apb_bridge (
         end
       endcase
     end
+  end
+
+  // A core reset during an open transfer, seen at any edge from its setup phase to its end
+  always_ff @(posedge pclk) begin
+    if (!presetn)
+      reset_in_transfer <= 1'b0;
+    else if (end_ready)
+      reset_in_transfer <= 1'b0;
+    else if (psel && !core_ready)
+      reset_in_transfer <= 1'b1;
   end
 
   // Held request fields

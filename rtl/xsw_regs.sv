@@ -3,7 +3,8 @@
 // and ack rises with its error bit and read data, which stay stable until the request falls.
 // The rejection is decided and registered one edge before the access executes, which keeps
 // the decode of the held address apart from the strobes. A request that is already high when
-// the core leaves reset is answered with an error and not executed.
+// the core leaves reset, or that rises before the bridge has shown that it saw the reset, is
+// answered with an error and not executed.
 module xsw_regs #(
   parameter int NMON = 24
 ) (
@@ -12,6 +13,7 @@ module xsw_regs #(
   input  logic                scan_en,
 
   // Bridge
+  input  logic                bridge_ready,
   input  logic                req,
   // Byte address bits 1:0 are ignored
   /* verilator lint_off UNUSEDSIGNAL */
@@ -80,6 +82,8 @@ module xsw_regs #(
 
   state_t      state;
   logic        req_sync;
+  logic        bridge_ready_sync;
+  logic        bridge_saw_reset;
   logic [1:0]  settle_q;
   logic        armed;
   logic        stale;
@@ -138,6 +142,24 @@ module xsw_regs #(
     .q    (req_sync)
   );
 
+  // The bridge's view of the core reset. Its synchronizer resets high, so only a low that the
+  // bridge really shows after this reset counts as seen.
+  xsw_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_bridge_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (bridge_ready),
+    .q    (bridge_ready_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bridge_saw_reset <= 1'b0;
+    else if (!bridge_ready_sync)
+      bridge_saw_reset <= 1'b1;
+  end
+
   // The synchronizer shows the live request two edges after reset
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -158,7 +180,8 @@ module xsw_regs #(
     end else begin
       case (state)
         IDLE: begin
-          if (settle_q[1] && !req_sync)
+          // Armed once the bridge has seen this reset and its end, with no request raised
+          if (settle_q[1] && !req_sync && bridge_saw_reset && bridge_ready_sync)
             armed <= 1'b1;
           if (stale) begin
             state <= RESPOND;

@@ -81,6 +81,9 @@ module xsw_slot_table (
   end
 
   // Grant flags
+  // The flags describe the entries held in the banks, so like the macro contents they are kept
+  // through a core reset and have no reset of their own: a swap after the reset makes the kept
+  // table live again. A bank is valid only after a swap, which gates every use of the flags.
   // BIST leaves zeros in both banks, so its start clears every flag. The clear follows one
   // edge after the start, while the table is already invalid, to keep the strobe off 224 flops.
   always_ff @(posedge clk) begin
@@ -105,14 +108,14 @@ module xsw_slot_table (
 
     xsw_clock_gate u_gate (
       .clk    (clk),
-      .en     (bank_write || clear_flags || !rst_n),
+      .en     (bank_write || clear_flags),
       .scan_en(scan_en),
       .gclk   (flag_gclk)
     );
 
-    // The gate opens only for a write to this bank, the clear or reset
+    // The gate opens only for a write to this bank or the clear
     always_ff @(posedge flag_gclk) begin
-      if (!rst_n || clear_flags)
+      if (clear_flags)
         flags <= '0;
       else if (host_index <= LAST_SLOT)
         flags[host_index] <= entry_has_grant;

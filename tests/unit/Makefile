@@ -39,7 +39,7 @@ LINT_UNITS := xsw_clock_gate:ICGx1_ASAP7_75t_R \
 	xsw_sram_256x256:fakeram7_256x256 \
 	xsw_sram_256x34:fakeram7_256x34 \
 	xsw_sram_128x64:fakeregfile_128x64 \
-	xsw_apb_bridge:xsw_sync,xsw_clock_gate,ICGx1_ASAP7_75t_R \
+	xsw_apb_bridge:xsw_sync,xsw_reset_sync,xsw_clock_gate,ICGx1_ASAP7_75t_R \
 	xsw_mbist:xsw_clock_gate,ICGx1_ASAP7_75t_R \
 	xsw_jitter_monitor:xsw_clock_gate,ICGx1_ASAP7_75t_R
 

@@ -42,11 +42,13 @@ module xsw_apb_bridge_tb;
   logic        ack;
   logic [31:0] ack_rdata;
   logic        ack_err;
+  logic        bridge_ready;
 
   xsw_apb_bridge u_apb_bridge (
     .pclk      (pclk),
     .presetn   (presetn),
     .scan_en   (1'b0),
+    .test_mode (1'b0),
     .psel      (psel),
     .penable   (penable),
     .pwrite    (pwrite),
@@ -56,6 +58,7 @@ module xsw_apb_bridge_tb;
     .pready    (pready),
     .pslverr   (pslverr),
     .core_rst_n(core_rst_n),
+    .core_ready(bridge_ready),
     .req       (req),
     .req_addr  (req_addr),
     .req_wdata (req_wdata),
@@ -68,12 +71,16 @@ module xsw_apb_bridge_tb;
   int errors = 0;
 
   // Core half: a synchronizer, a register array, an adjustable latency and the rule that a
-  // request found raised after a reset is answered with an error and not executed
+  // request found raised after a reset, or raised before the bridge has shown its reset status
+  // low and high again, is answered with an error and not executed
   typedef enum {CORE_IDLE, CORE_BUSY, CORE_ACK} core_state_t;
 
   core_state_t core_state;
   logic        req_first;
   logic        req_seen;
+  logic        ready_first;
+  logic        ready_seen;
+  bit          saw_low;
   logic [31:0] registers [1024];
   int          core_latency = 3;
   int          release_delay = 0;
@@ -96,6 +103,9 @@ module xsw_apb_bridge_tb;
     if (!core_rst_n) begin
       req_first <= 1'b0;
       req_seen <= 1'b0;
+      ready_first <= 1'b1;
+      ready_seen <= 1'b1;
+      saw_low <= 1'b0;
       ack <= 1'b0;
       ack_err <= 1'b0;
       ack_rdata <= '0;
@@ -105,6 +115,10 @@ module xsw_apb_bridge_tb;
     end else begin
       req_first <= req;
       req_seen <= req_first;
+      ready_first <= bridge_ready;
+      ready_seen <= ready_first;
+      if (!ready_seen)
+        saw_low <= 1'b1;
       if (since_reset < 2)
         since_reset <= since_reset + 1;
       case (core_state)
@@ -125,7 +139,8 @@ module xsw_apb_bridge_tb;
               release_count <= release_delay;
               core_state <= CORE_BUSY;
             end
-            after_reset <= 1'b0;
+            if (saw_low && ready_seen && !req_seen)
+              after_reset <= 1'b0;
           end
         end
 
@@ -368,10 +383,35 @@ module xsw_apb_bridge_tb;
       if (abandoned != abandoned_before)
         saw_abandon++;
       core_latency = $urandom_range(0, 6);
+      // The reset status takes four pclk edges after the release to cross back
+      wait_pclk(4);
       read_check(12'h440, 32'hdead_0110, 1'b0);
     end
     $display("short core resets: %0d answered by the core, %0d dropped by the bridge",
              saw_stale, saw_abandon);
+
+    // Short core resets in the setup phase or the first wait state, before the request is raised:
+    // the bridge may not yet have synchronized the reset when it would raise the request
+    for (int trial = 0; trial < 40; trial++) begin
+      executed_start = executed;
+      core_latency = 3;
+      fork
+        write_check(12'h448, 32'h4444_0000 | trial, 1'b1);
+        begin
+          @(posedge psel);
+          #(500 * trial);
+          rst_pin = 1'b0;
+          #(1500 + 100 * trial);
+          rst_pin = 1'b1;
+        end
+      join
+      if (executed != executed_start) begin
+        $error("write with a core reset in its setup phase was executed (trial %0d)", trial);
+        errors++;
+      end
+      wait_pclk(4);
+      read_check(12'h448, 32'hdead_0112, 1'b0);
+    end
 
     // presetn while the core executes a write: it completes once and its response is dropped
     core_latency = 60;
