@@ -9,6 +9,8 @@ STAMPS := $(BUILD)/stamps
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP)_synth.v
 SIGNOFF_CONFIG ?= signoff/xsw.toml
 SIGNOFF_JOBS ?= 8
+# make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 # The stage that early sign-off and the floorplan check read: CI places through global placement
 # and the scan stitching that follows it
@@ -176,7 +178,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) gds picture
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) floorplan-check PLACED_STAGE=final || status=1; \
