@@ -166,8 +166,10 @@ measure:
 ci:
 	bash scripts/ci.sh
 
+# Six jobs, beside the eight threads of the layout steps in CI
+CI_FUNCTION_JOBS ?= 6
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci_function
 
 early: $(FLOW_DIR)/$(PLACED_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/$(PLACED_STAGE).def
