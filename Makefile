@@ -29,7 +29,7 @@ export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := constraints/func.sdc
 
 .PHONY: ci measure gated-flops vt-share macro-idle power-ratios power-sources synth synth-units floorplan place cts global-route route gds picture ci-flow ci-function equivalence early \
-    floorplan-check scan-shift reset-x gate-timing signoff ir congestion clean FORCE
+    floorplan-check scan-shift reset-x gate-timing ir-map signoff ir congestion clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -185,6 +185,7 @@ signoff:
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) floorplan-check PLACED_STAGE=final || status=1; \
 	$(MAKE) gate-timing || status=1; \
+	$(MAKE) ir-map || status=1; \
 	$(MAKE) measure MEASURE_STAGE=final || status=1; \
 	exit $$status
 
@@ -195,6 +196,10 @@ gate-timing: $(FLOW_DIR)/final.odb
 	GATE_SPEF_DIR=$(SIGNOFF_RUN_DIR)/parasitics $(LAYOUT) -log $(BUILD)/gate_timing.log scripts/gate_timing.tcl \
 	    > /dev/null 2>&1; status=$$?; grep -E "^(Root gate|Registers behind|GATE TIMING)" $(BUILD)/gate_timing.log; \
 	    test $$status -eq 0 && grep -q "^GATE TIMING DONE" $(BUILD)/gate_timing.log
+
+# Map of the static drop at full load, from the pin voltages of the last whole sign-off run
+ir-map:
+	python3 scripts/ir_map.py $(SIGNOFF_RUN_DIR) $(BUILD)/ir_map.png
 
 floorplan-check: $(FLOW_DIR)/$(PLACED_STAGE).odb
 	CHECK_DEF=$(FLOW_DIR)/$(PLACED_STAGE).def openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
