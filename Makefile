@@ -62,7 +62,8 @@ $(STAMPS)/place.sha: $(FLOW_DIR)/scan_stitch.odb flow/place.tcl $(FLOW_COMMON) $
 $(STAMPS)/cts.sha: $(FLOW_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(wildcard tools/hooks/cts.tcl)
 $(STAMPS)/global_route.sha: $(FLOW_DIR)/cts.odb flow/global_route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 $(STAMPS)/detail_route.sha: $(FLOW_DIR)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-$(STAMPS)/final.sha: $(FLOW_DIR)/detail_route.odb flow/final.tcl $(FLOW_COMMON)
+$(STAMPS)/eco.sha: $(FLOW_DIR)/detail_route.odb flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(STAMPS)/final.sha: $(FLOW_DIR)/eco.odb flow/final.tcl $(FLOW_COMMON)
 $(STAMPS)/ir.sha: $(FLOW_DIR)/$(IR_STAGE).odb flow/ir.tcl $(FLOW_COMMON) $(CONSTRAINTS) \
     $(FLOW_DIR)/sources_VDD.csv $(FLOW_DIR)/sources_VSS.csv
 

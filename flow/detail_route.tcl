@@ -10,10 +10,12 @@ set_layers
 detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
     -output_drc $results/detail_route_drc.rpt -verbose 1
 
-# Hold on extracted wires
+# Hold after routing
 # The global-route estimate left up to 100 ps of hold unseen, most of it on the APB inputs
 # with their 300 ps of pclk uncertainty, so hold is repaired once more and the touched nets
-# are routed again.
+# are routed again. The extraction reaches the timer only when read back as SPEF, and read
+# back here it made the repair add over a thousand delay cells for 33 endpoints a few ps
+# short of the margin, so the ECO stage reads it back and repairs only what is left.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -min
 global_route -start_incremental

@@ -1,7 +1,7 @@
 # Filler cells and the final database
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage detail_route
+read_stage eco
 
 filler_placement $filler_cells
 global_connect

@@ -105,6 +105,16 @@ set m6_route_adjustment 0.15
 # Detailed route, with M1 left to pin access
 set bottom_signal_layer M2
 
+# Slew and capacitance repair on the routed database
+# Our extraction, read back as SPEF, gave 354 ps where sign-off's gave 349 on the worst net,
+# so a small margin is enough, and a wider one resizes cells whose hold then needs many buffers.
+set eco_slew_margin 5
+set eco_cap_margin 5
+# The routed stage left hold at about 9 ps on these wires, so the ECO repairs only what its
+# own resizing breaks, and not the routed stage's margin of 10 ps again.
+set eco_hold_margin 2
+set eco_hold_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
+
 # Fillers and decaps of every Vt, since a gap next to an SLVT or RVT cell takes a filler
 # of the same implant
 set filler_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
