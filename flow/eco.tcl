@@ -20,6 +20,26 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+
+# Root trunk
+# The trunk net that clocks the root gate and its flight register also feeds four trunk
+# buffers, and its slew at the flops reached 60.7 ps at TT against 60, so its driver takes
+# the size of the tree's root buffer.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[string match $root_enable_pattern [$inst getName]]} {
+        set trunk [[$inst findITerm CLK] getNet]
+        break
+    }
+}
+foreach iterm [$trunk getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+        set trunk_driver [$iterm getInst]
+    }
+}
+puts "ECO: trunk [$trunk getName] driven by [$trunk_driver getName] ([[$trunk_driver getMaster] getName]), [llength [$trunk getITerms]] pins"
+replace_cell $trunk_driver $cts_root_buffer
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_dont_use [get_lib_cells $hold_delay_cells]
 unset_dont_use [get_lib_cells $eco_hold_cells]
