@@ -67,7 +67,8 @@
       "+test=overflow",
       "+test=parity",
       "+test=bist",
-      "+test=monitors"
+      "+test=monitors",
+      "+test=mesh"
     ]
   },
   "spec": "doc/spec.rst",

@@ -212,6 +212,7 @@ module xsw_tb;
   // APB
   bit apb_aborted = 1'b0;
   bit presetn_seen = 1'b0;
+  int apb_waits = 0;
 
   task automatic apb_access(input bit write, input int address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit err, input bit checked = 1'b1);
@@ -253,6 +254,7 @@ module xsw_tb;
     end
     if (waits == 0)
       fail($sformatf("APB access to %h ended without a wait state", address));
+    apb_waits = waits;
     rdata = apb_prdata;
     err = apb_pslverr;
     @(posedge pclk);
@@ -1086,6 +1088,123 @@ module xsw_tb;
     read_monitors(last, last);
   endtask
 
+  task automatic read_regions();
+    logic [31:0] value;
+    for (int p = 0; p < PORTS; p++)
+      for (int d = 0; d < PORTS; d++)
+        read(queue_region_address(p, d), value);
+  endtask
+
+  // Every queue, every monitor and every parity path, then a core reset shorter than a pclk period
+  task automatic run_mesh();
+    logic [31:0] value;
+    bit err;
+    int steady_waits;
+
+    // Regions of distinct sizes, placed at another offset on each port
+    for (int p = 0; p < PORTS; p++) begin
+      int base;
+      base = 43 * p;
+      for (int d = 0; d < PORTS; d++) begin
+        set_region(p, d, base % 256, 20 + 6 * d + p);
+        base += 20 + 6 * d + p;
+      end
+    end
+    read_regions();
+    for (int p = 0; p < PORTS; p++)
+      set_queue_enables(p, 6'h3F);
+
+    // Monitor m watches queue (m mod 6, m mod 6 + 1) or, from monitor 6 on, (m mod 6, m mod 6 + 3)
+    for (int m = 0; m < 12; m++) begin
+      int i;
+      i = m % PORTS;
+      write(mon_address(m, 1), 32'(8 * i));
+      write(mon_address(m, 0), mon_cfg(1'b1, i, (i + (m < 6 ? 1 : 3)) % PORTS));
+    end
+
+    load_table(mesh_table());
+    write(A_PORT_EN, 32'h3F);
+    for (int p = 0; p < PORTS; p++)
+      source(p, spread(30, 3 * p + 1), '{0, 1, 2, 3, 4, 5});
+    request_swap();
+    wait_frames(8);
+    for (int p = 0; p < PORTS; p++)
+      read_levels(p);
+    read_counters();
+    read_monitors(0, 11);
+    for (int m = 0; m < 12; m++)
+      check(model.max_lo[m] > 0 && model.count_lo[m] > 0,
+            $sformatf("monitor %0d saw no beat above its bound", m));
+
+    // One injected beat on every port
+    stop_all_sources();
+    wait_cycles(4);
+    for (int p = 0; p < PORTS; p++)
+      wait_staging_empty(p);
+    write(A_PERR_INJECT, 32'h3F);
+    read(A_PERR_INJECT, value);
+    for (int p = 0; p < PORTS; p++)
+      src_on[p] = 1'b1;
+    wait_frames(3);
+    read(A_PERR_INJECT, value);
+    read_counters();
+    read_monitors(0, 11);
+    for (int p = 0; p < PORTS; p++)
+      check(model.perr_lo[p] == 1, $sformatf("ingress %0d: %0d parity errors counted, expected 1",
+                                              p, model.perr_lo[p]));
+
+    // One clk cycle of rst_n low under an open read. It falls within 2 ns of the pclk edge that
+    // samples psel, so the synchronized core reset is over before the next pclk edge and only
+    // the bridge's catch flops can see it.
+    fork
+      read_status(A_ID, value, err);
+      begin
+        @(posedge apb_psel);
+        set_rst_n(1'b0);
+        set_rst_n(1'b1);
+      end
+    join
+    check(err && value == 0, "read across a one-cycle core reset not answered with pslverr");
+    stop_all_sources();
+    wait_cycles(60);
+    read(A_ID, value);
+    read_monitors(0, 11);
+    for (int m = 0; m < 12; m++) begin
+      read(mon_address(m, 0), value);
+      read(mon_address(m, 1), value);
+    end
+    read_regions();
+    for (int p = 0; p < PORTS; p++)
+      read_levels(p);
+    read_counters();
+    expect_table_status(1'b0, 1'b0);
+
+    // An access set up before presetn rises is taken no earlier than the fourth pclk edge after
+    // the synchronized release, the sixth after the pin, so it waits at least five edges longer
+    // than one taken at its first edge. The bridge is left idle first, so that the reference
+    // read does not wait for the end of the previous handshake.
+    wait_cycles(50);
+    read(A_ID, value);
+    steady_waits = apb_waits;
+    @(posedge pclk);
+    #2.0;
+    presetn = 1'b0;
+    #25.0;
+    fork
+      read(A_ID, value);
+      begin
+        @(posedge apb_psel);
+        #0.5;
+        presetn = 1'b1;
+      end
+    join
+    $display("ID read: %0d wait states, %0d when set up as presetn rises", steady_waits, apb_waits);
+    check(apb_waits >= steady_waits + 5,
+          $sformatf("access set up as presetn rises ended after %0d wait states, expected at least %0d",
+                    apb_waits, steady_waits + 5));
+    read(A_PORT_EN, value);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1105,6 +1224,7 @@ module xsw_tb;
       "parity": run_parity();
       "bist": run_bist();
       "monitors": run_monitors();
+      "mesh": run_mesh();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     wait_cycles(10);

@@ -103,6 +103,21 @@ package xsw_tb_pkg;
     return entries;
   endfunction
 
+  // Every ingress toward every egress: ingress i holds 36 spread slots and sends to egress
+  // i + b in the b-th sixth of the frame, so no egress is granted twice in a slot
+  function automatic table_t mesh_table();
+    table_t entries;
+    entries = empty_table();
+    for (int i = 0; i < PORTS; i++) begin
+      pattern_t flags;
+      flags = spread(36, 5 * i);
+      for (int s = 0; s < SLOTS; s++)
+        if (flags[s])
+          entries[s] = make_grant(entries[s], (i + s / 19) % PORTS, i);
+    end
+    return entries;
+  endfunction
+
   // Ingress i granted on the slots of flags, toward the egresses in turn
   function automatic table_t add_client(table_t entries, pattern_t flags, int ingress, int egresses[$]);
     int turn;
