@@ -27,12 +27,15 @@ clock edges, so each clock must run while its reset is low. ``ingN_ready``
 falls as soon as ``rst_n`` falls, without a clock edge, so the ingress shims
 must accept a ready that drops between edges.
 
-After a core reset the ports and queues are disabled and the slot table is
-empty. APB accesses end with ``apb_pslverr`` until the release has crossed to
-``pclk``, so software may poll the ``ID`` register until it reads without
-error. It then sets queue regions and enables, loads the shadow table, requests
-a swap, waits for the pending bit to clear and enables the ports. The
-interface's sections "Reset" and "Slot table" give the details.
+After a core reset the ports and queues are disabled and the slot table has no
+valid bank, but both banks keep their entries. APB accesses end with
+``apb_pslverr`` until the release has crossed to ``pclk`` and the bridge's
+status has crossed back, so software may poll the ``ID`` register until it
+reads without error. It then sets queue regions and enables, loads the shadow
+table or keeps the one it holds, requests a swap, waits for the pending bit to
+clear and enables the ports. After power-up every entry of a bank must be
+written before the swap that makes it live. The interface's sections "Reset"
+and "Slot table" give the details.
 
 Port timing
 -----------

@@ -15,3 +15,13 @@ first_signoff,signoff slack shift,-5498.7,,8.2,,0,31065,RTL f299cc8 and uncommit
 first_signoff,cts,14.7,0,10.0,,,30935,RTL f299cc8 and uncommitted flow and constraints
 first_signoff,global_route,15.5,0,10.0,12,,31127,RTL f299cc8 and uncommitted flow and constraints
 first_signoff,detail_route,11.1,0,10.0,,0,31134,RTL f299cc8 and uncommitted flow and constraints
+second_route,synth,3.0,0,,,,27788.8,RTL c8af0b1 (synthesis estimate)
+second_route,global_place,62.5,0,-275.0,,,30085,RTL c8af0b1
+second_route,scan_stitch,69.3,0,-280.3,,,30098,RTL c8af0b1
+second_route,place,48.5,0,-278.1,,,30330,RTL c8af0b1
+second_route,cts,0.2,0,10.0,,,30965,RTL c8af0b1
+second_route,global_route,10.4,0,10.0,19,,31063,RTL c8af0b1
+second_route,detail_route,17.6,0,10.0,,0,31070,RTL c8af0b1
+second_route,eco,32.8,0,8.7,,0,31074,RTL c8af0b1 flow 9eb8918 (own extraction read back)
+second_signoff_run1,signoff func,40.4,0,2.1,,0,31070,RTL c8af0b1 flow 36dfb5e (before the ECO stage)
+second_signoff_run1,signoff shift,3099.3,,2.1,,0,31070,RTL c8af0b1 flow 36dfb5e (before the ECO stage)
