@@ -25,3 +25,5 @@ second_route,detail_route,17.6,0,10.0,,0,31070,RTL c8af0b1
 second_route,eco,32.8,0,8.7,,0,31074,RTL c8af0b1 flow 9eb8918 (own extraction read back)
 second_signoff_run1,signoff func,40.4,0,2.1,,0,31070,RTL c8af0b1 flow 36dfb5e (before the ECO stage)
 second_signoff_run1,signoff shift,3099.3,,2.1,,0,31070,RTL c8af0b1 flow 36dfb5e (before the ECO stage)
+second_signoff_run2,signoff func,40.4,0,8.2,,0,31074,RTL c8af0b1 flow 9eb8918 bench f6a9b06 (SIGNOFF PASS)
+second_signoff_run2,signoff shift,3099.3,,8.2,,0,31074,RTL c8af0b1 flow 9eb8918 bench f6a9b06 (SIGNOFF PASS)

@@ -98,3 +98,47 @@ macro enables at idle           0 (RTL and netlist)
 cell power at TT, full load     17.605 mW
 idle and two-port ratios        13.61% and 43.39%
 ==============================  =================================
+
+Run 2
+-----
+
+``signoff run signoff/xsw.toml -j 8 --record`` on the ECO layout, started at commit
+f6a9b06 (the bench with the ``mesh`` run), 79 minutes::
+
+    SIGNOFF PASS xsw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============  ======  ===============================================================
+Check          Result  Figures and lines of the report
+=============  ======  ===============================================================
+bench          PASS    15 of 15, eleven runs, ``bench_port_gbps`` 100
+coverage       PASS    lines 98.2%, branches 97.1%
+mutants        PASS    29 of 30, and 20 of 20 in control logic
+gatesim        PASS    22 of 22
+electrical     PASS    13 of 13
+clocks         PASS    16 of 16, clock-pin slew 57.4 ps at TT, skew 124 ps
+slack          PASS    42 of 42
+power          PASS    97.3 mW (90.8 mW macros, 2.8 mW clock, 1.9 mW leakage)
+ir             PASS    1.60% (11.2 mV) on VSS
+drc, lvs       PASS    no marker, macros as black boxes
+record         N/A     16 figures written to ``runs/signoff.csv``
+=============  ======  ===============================================================
+
+Every other check passed as in run 1. Timing at the three corners (ns):
+
+=====  =======  =========  =========  =========
+Mode   Check    SS         TT         FF
+=====  =======  =========  =========  =========
+func   setup    +0.040     +0.227     +0.292
+func   hold     +0.020     +0.015     +0.008
+shift  setup    +3.099
+shift  hold                           +0.008
+=====  =======  =========  =========  =========
+
+On the parasitics of run 2, ``make gate-timing`` reads +278.2 ps of setup into the root
+gate's enable at SS (the worst path starts at the core reset synchronizer, whose output
+is ORed into the enable) and +6.3 ps of hold at FF over the 16,175 registers behind the
+288 clock gates. ``make ir-map`` reads 1.38% on VDD and 1.60% on VSS at the pins, the
+worst of each at a slot-table bank (``runs/ir_map.png``, VDD left, VSS right).
+
+Not run here: ``make signoff`` from a clean checkout of the last commit, end to end. Run
+1 came from such a target at 36dfb5e, before the ECO stage existed.
