@@ -68,7 +68,8 @@
       "+test=parity",
       "+test=bist",
       "+test=monitors",
-      "+test=mesh"
+      "+test=mesh",
+      "+test=bridge_race"
     ]
   },
   "spec": "doc/spec.rst",

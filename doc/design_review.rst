@@ -255,8 +255,10 @@ Manosque-XSW interface.
 Findings of the bench
 ---------------------
 
-The self-checking bench found two more faults in the RTL after the reviews
-above. Both were fixed in the RTL.
+After the reviews above, three more faults were found in the RTL. The
+self-checking bench found the first two. The third was found with a separate
+testbench at the pins, and the bench now has a run for it. All three were
+fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -296,3 +298,21 @@ above. Both were fixed in the RTL.
        bank still becomes valid only through a swap.
      - ``+test=resets`` (a core reset, then a swap of the kept table with no
        entry written again)
+   * - B-3
+     - Serious
+     - A write whose setup phase sees the bridge's reset status low, with the
+       status rising at the very edge that takes the access. The bridge ended
+       the access with ``apb_pslverr`` after one wait state, because a core
+       reset had been seen during the transfer, but in the same state it
+       raised its request, because it looked only at the current status. The
+       core had armed by then and executed the write, and its acknowledge
+       gave a second ``apb_pready`` that could end the next access without a
+       wait state and with the wrong response. A write of 0x102 to
+       ``MON_BOUND[1]``, started two ``pclk`` edges after the end of a 30 ns
+       core reset, was answered with ``apb_pslverr`` and read back as 0x102.
+     - The bridge raises its request only for an access that it does not
+       reject, so one condition decides both the response and the request.
+     - ``+test=bridge_race`` (core reset releases swept in ``clk`` steps
+       against a write, every write read back, ``apb_pready`` checked outside
+       the access phase in every run), which fails at ten of its 90 steps on
+       the old bridge; the bridge's unit test (180 releases in 500 ps steps)

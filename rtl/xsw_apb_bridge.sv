@@ -108,11 +108,11 @@ module xsw_apb_bridge (
         end
 
         ARMED: begin
-          if (core_ready) begin
+          if (reject) begin
+            state <= IDLE;
+          end else begin
             state <= REQUEST;
             req <= 1'b1;
-          end else begin
-            state <= IDLE;
           end
         end
 

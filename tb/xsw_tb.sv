@@ -304,6 +304,9 @@ module xsw_tb;
       if (!presetn) begin
         if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0)
           fail("apb_pready or apb_pslverr high while presetn is low");
+      end else if (apb_pready && !(apb_psel && apb_penable)) begin
+        // The host leaves at the first pready, so a second one lands here
+        fail($sformatf("apb_pready high outside an access phase (address %h)", apb_paddr));
       end else if (!(apb_psel && apb_penable && apb_pready && !apb_pwrite) && apb_prdata !== '0) begin
         fail($sformatf("apb_prdata is %h outside the end of a read", apb_prdata));
       end
@@ -1205,6 +1208,53 @@ module xsw_tb;
     read(A_PORT_EN, value);
   endtask
 
+  // Core reset releases swept in clk steps against a write set up at a fixed pclk edge
+  task automatic run_bridge_race();
+    logic [31:0] value;
+    bit err;
+    bit read_err;
+    int taken;
+    int rejected;
+    taken = 0;
+    rejected = 0;
+    for (int step = 0; step < 90; step++) begin
+      logic [31:0] data;
+      data = 32'h100 + step;
+
+      // The release moves from about 5 ns to 87 ns after the first pclk edge and the write's
+      // setup phase starts at 81 ns, so for about ten steps the bridge's reset status rises
+      // at the launch edge of a write whose setup phase saw it low.
+      @(posedge pclk);
+      fork
+        begin
+          set_rst_n(1'b0);
+          wait_cycles(4 + step);
+          set_rst_n(1'b1);
+        end
+        begin
+          repeat (7) @(posedge pclk);
+          write_status(mon_address(1, 1), data, err);
+        end
+      join
+
+      // MON_BOUND[1] is zero after the core reset
+      wait_cycles(100);
+      read_status(mon_address(1, 1), value, read_err);
+      check(!read_err, $sformatf("step %0d: read of MON_BOUND[1] answered with pslverr", step));
+      if (err) begin
+        rejected++;
+        check(value == 0, $sformatf("step %0d: write of %h answered with pslverr, yet MON_BOUND[1] reads %h",
+                                    step, data, value));
+      end else begin
+        taken++;
+        check(value == data, $sformatf("step %0d: write of %h taken, yet MON_BOUND[1] reads %h",
+                                       step, data, value));
+      end
+    end
+    $display("writes around a core reset release: %0d taken, %0d answered with pslverr", taken, rejected);
+    check(taken > 0 && rejected > 0, "the sweep did not cross from taken to rejected writes");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1225,6 +1275,7 @@ module xsw_tb;
       "bist": run_bist();
       "monitors": run_monitors();
       "mesh": run_mesh();
+      "bridge_race": run_bridge_race();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     wait_cycles(10);

@@ -287,6 +287,9 @@ module xsw_apb_bridge_tb;
     int first_requests;
     int saw_abandon;
     int saw_stale;
+    int writes_taken;
+    int writes_refused;
+    logic [31:0] bound_value;
 
     // Both resets at power-up
     wait_pclk(3);
@@ -411,6 +414,56 @@ module xsw_apb_bridge_tb;
       end
       wait_pclk(4);
       read_check(12'h448, 32'hdead_0112, 1'b0);
+    end
+
+    // Core reset releases swept in 500 ps steps against a write set up at a fixed pclk edge.
+    // Near the middle of the sweep the reset status rises at the launch edge of a write whose
+    // setup phase saw it low.
+    bound_value = 32'hdead_0113;
+    writes_taken = 0;
+    writes_refused = 0;
+    for (int step = 0; step < 180; step++) begin
+      logic [31:0] data;
+      data = 32'h5151_0000 | step;
+      core_latency = 3;
+      executed_start = executed;
+      @(posedge pclk);
+      fork
+        begin
+          #300;
+          rst_pin = 1'b0;
+          #(1700 + 500 * step);
+          rst_pin = 1'b1;
+        end
+        begin
+          wait_pclk(7);
+          apb_access(1'b1, 12'h44c, data);
+        end
+      join
+      if (last_aborted || last_cycles < 3) begin
+        $error("write at release step %0d ended after %0d pclk cycles", step, last_cycles);
+        errors++;
+      end
+
+      // Whatever the core still does for this write is over before the read
+      wait_pclk(6);
+      if (last_error) begin
+        writes_refused++;
+        if (executed != executed_start) begin
+          $error("write at release step %0d answered with pslverr and executed", step);
+          errors++;
+        end
+      end else begin
+        writes_taken++;
+        bound_value = data;
+      end
+      read_check(12'h44c, bound_value, 1'b0);
+      bound_value = last_rdata;
+    end
+    $display("core reset release sweep: %0d writes taken, %0d refused", writes_taken, writes_refused);
+    if (writes_taken == 0 || writes_refused == 0) begin
+      $error("the release sweep did not cross from taken to refused writes");
+      errors++;
     end
 
     // presetn while the core executes a write: it completes once and its response is dropped
