@@ -424,8 +424,9 @@ early clock. Synchronizers are never gated.
 Floorplan
 ---------
 
-The outline is a rectangle twice as tall as it is wide, sized for 50%
-utilization. Signals use M1 to M7, and M8 and M9 carry only the grid. The
+The outline is fixed at 172.8 x 345.6 um, twice as tall as it is wide, which
+held the cells and macros of the RTL freeze at 50% utilization. The floorplan
+step stops if they no longer fit the core at 50%. Signals use M1 to M7, and M8 and M9 carry only the grid. The
 drawing below is roughly to scale across but not up. Heights are from the south
 edge, and the widths of the strips follow from the outline.
 
@@ -439,10 +440,10 @@ edge, and the widths of the strips follow from the outline.
            |     |  S3      |  S4      | and 5   |  S5      |      |
            +-----+----------+----------+---------+----------+------+  210 um
     ing 5  |                                                       |
-           |                +--+ bank 1     +------+               |  egress
-    ing 2  |                +--+ bank 0     | keep |               |  pins
-           |                  read control, | -out |               |  (M4, M6)
-           |                  crossbar      +------+               |
+           |     +--+ bank 1                +------+               |  egress
+    ing 2  |     +--+ bank 0                | keep |               |  pins
+           |          read control,         | -out |               |  (M4, M6)
+           |          crossbar              +------+               |
            +-----+----------+----------+---------+----------+------+  128 um
     ing 1  |     |  S0      |  S1      |         |  S2      |      |
            |     |----------+----------| channel |----------+      |
@@ -472,8 +473,8 @@ P is the 256x256 payload macro of a port and S its 256x34 sideband macro.
    * - ``fakeregfile_128x64``
      - 8.36 x 33.6
      - 2
-     - In the middle band, west of the keep-out, one above the other at
-       mid-height, pins facing east
+     - At the west end of the middle band, in line with the stacks, one
+       above the other at mid-height, pins facing east
 
 Macro pins are all on one vertical edge on M4, and the macros block M1 to M4.
 Only R0, MY, MX and R180 are therefore used, and buses cross the macros on M5
@@ -484,7 +485,12 @@ second and third ports. The north group mirrors the south group. The groups
 take 0.38 of the height each, which fits a 126 um stack.
 
 The middle band is the switching core, with the slot tables, the read control
-and the crossbar. The keep-out for the chip's thermal monitor is 24 x 24 um,
+and the crossbar. The slot tables stand at its west end so that the rest of the
+core lies east of them in one piece. Placed midway to the keep-out, they split
+the register and crossbar logic into two halves joined only by M6 over the
+banks, and global route ran short of M6 tracks at their pin edge. Each sideband
+has a 3 um soft placement blockage along its back edge, where wires from the
+cells beside it turn to cross it on M6. The keep-out for the chip's thermal monitor is 24 x 24 um,
 centred a third of the core width in from the east edge and at mid-height. It
 takes no cells, no routing below M8 and no grid vias. The read buses and the
 crossbar outputs pass on both sides of it.
@@ -499,7 +505,11 @@ Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
 The grid has rails on M1 (doubled on M2), straps on M5, M6 and M7 over cells
-and macros, and wide M8 and M9 meshes under the bumps. The macros take the M5
+and macros, and wide M8 and M9 meshes under the bumps. M5 straps stand every
+5.4 um. M6 is the only horizontal signal layer over the macros, so its straps
+stand every 10.8 um, in line with M7, because each one takes about seven of the
+nine M6 tracks of the gcell row it crosses. The M8 and M9 meshes are the
+block's supply pins. The macros take the M5
 straps on their M4 supply pins. M1 to M7 stop at the keep-out edge, and via
 stacks from M9 down stand on all four sides of it to feed the crossbar, which
 is the highest-current logic and sits next to the hole. M8 and M9 pass over the
@@ -617,8 +627,9 @@ Core area
 
 A rectangle of 57,100 um2 twice as tall as wide is 169 x 338 um. At 59,000 to
 64,000 cells the same sum gives 60,400 to 62,200 um2, about 174 x 348 to 176 x
-353 um. The floorplan step sizes the outline from the synthesized area plus the
-growth of the scan flops, and these are planning figures. The keep-out takes
+353 um. These were planning figures. At the RTL freeze the synthesized cells,
+the growth of the scan flops and the macros needed 58,583 um2 of core at 50%,
+and the outline was fixed at 172.8 x 345.6 um (a core of 58,605 um2). The keep-out takes
 576 um2, 1% of the core.
 
 Timing budgets

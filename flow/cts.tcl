@@ -56,7 +56,9 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$tree_
 # trunk nearest to the pin, where the clock gates and ungated flops are clocked, so the
 # macro is clocked one buffer later, near the flops it exchanges data with. The search
 # passes buffers only, since the macros take the ungated clock.
-set added 0
+# Every tap is found before the first buffer goes in, so that a bank's rclk is not hung on
+# the buffer just put in front of its wclk, one buffer deeper than the rest.
+set tapped {}
 foreach item $macro_clocks {
     lassign $item pin root
     lassign [$pin getAvgXY] found pin_x pin_y
@@ -86,6 +88,12 @@ foreach item $macro_clocks {
             set tap_distance $distance
         }
     }
+    lappend tapped [list $pin $tap]
+}
+set added 0
+foreach item $tapped {
+    lassign $item pin tap
+    lassign [$pin getAvgXY] found pin_x pin_y
     set name macro_clock_[incr added]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] ${name}_buffer]
     $buffer setLocation $pin_x $pin_y

@@ -1,4 +1,4 @@
-# Filler cells and the final database
+# Filler cells, the final database and its extraction
 source [file join [file dirname [info script]] common.tcl]
 
 read_stage eco
@@ -8,3 +8,7 @@ global_connect
 check_placement
 
 save_stage final
+
+# Extraction for power and the views
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/final.spef

@@ -14,9 +14,10 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {$value / double($::dbu)} }
 proc dbu {value} { expr {round($value * $::dbu)} }
 
-# Outline from the synthesized area
-# The core holds the cells, the area that the scan flops will add and the macros at the
-# target utilization, in a rectangle twice as tall as wide.
+# Outline
+# The die is fixed at the size of the RTL freeze. The core holds the cells, the area that the
+# scan flops will add and the macros at the target utilization, and the stage stops if they
+# no longer fit it.
 set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
@@ -36,16 +37,19 @@ foreach inst [$block getInsts] {
     }
     unset -nocomplain base
 }
-set core_target [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-set a $aspect
+set width $die_width
+set height $die_height
 set m $die_margin
-set width [expr {(2*$m*(1+$a) + sqrt(4*$m*$m*(1+$a)*(1+$a) - 4*$a*(4*$m*$m - $core_target))) / (2*$a)}]
-set width [expr {ceil($width / (2 * $site_width)) * 2 * $site_width}]
-set height [expr {round($a * $width * 1000) / 1000.0}]
+set core_target [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
+set core_available [expr {($width - 2 * $m) * ($height - 2 * $m)}]
 puts [format "Outline: cells %.1f um2 + scan flops %.1f um2 + macros %.1f um2 = %.1f um2" \
           $cell_area $scan_growth $macro_area [expr {$cell_area + $scan_growth + $macro_area}]]
 puts [format "Outline: at %.0f%% the core needs %.1f um2; die %.3f x %.3f um, core inset %.2f um" \
           [expr {100 * $utilization}] $core_target $width $height $m]
+if {$core_target > $core_available} {
+    error [format "floorplan: the cells and macros need %.1f um2 of core at %.0f%% utilization, and the fixed die of %.3f x %.3f um has %.1f um2" \
+               $core_target [expr {100 * $utilization}] $width $height $core_available]
+}
 
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] \
     -core_area [list $m $m [expr {$width - $m}] [expr {$height - $m}]]
@@ -135,11 +139,15 @@ set keepout [list [expr {$keepout_x - $half}] [expr {$keepout_y - $half}] \
                   [expr {$keepout_x + $half}] [expr {$keepout_y + $half}]]
 puts [format "Floorplan: keep-out %.3f %.3f %.3f %.3f" {*}$keepout]
 
-# Slot tables in the middle band, west of the keep-out, pins facing east
+# Slot tables in the middle band, pins facing east
+# The banks stand at the west end of the band, in line with the stacks, so that the
+# switching core lies east of them in one piece. Midway to the keep-out they split the
+# register and crossbar logic in two, joined only by M6 over the banks, and global route
+# overflowed at their pin edge.
 set bank_master [[dict get $banks 0] getMaster]
 set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
-set bank_x [expr {($core_x0 + $west_strip + [lindex $keepout 0]) / 2 - $bank_width / 2}]
+set bank_x [expr {$core_x0 + $west_strip}]
 place [dict get $banks 0] $bank_x [expr {$keepout_y - $bank_height}] MY
 place [dict get $banks 1] $bank_x $keepout_y MY
 
@@ -211,6 +219,23 @@ foreach row [$block getRows] {
 # Taps, with rows cut around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Routing room behind the sidebands
+# Cells beside a sideband reach the logic on its far side over it on M6, the only
+# horizontal layer there, and global route ran out of M6 tracks at its back edge. A soft
+# blockage along that edge keeps the cells back so the wires can turn there.
+foreach inst [dict values $sidebands] {
+    set box [$inst getBBox]
+    set faces_east [expr {[$inst getOrient] in {MY R180}}]
+    if {$faces_east} {
+        set x1 [expr {[$box xMin] - [dbu $macro_halo]}]
+        set x0 [expr {$x1 - [dbu $sideband_channel]}]
+    } else {
+        set x0 [expr {[$box xMax] + [dbu $macro_halo]}]
+        set x1 [expr {$x0 + [dbu $sideband_channel]}]
+    }
+    [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]] setSoft
+}
 
 report_design_area
 save_stage floorplan

@@ -40,9 +40,10 @@ if {$m7_offset eq ""} { error "pdn: no offset of the M7 straps leaves room besid
 puts "Grid: M7 straps at offset $m7_offset, keep-out straps at [lmap hug $m7_hugs { format %.3f $hug }]"
 
 # Core grid
+# The M8 and M9 meshes are the block's supply pins, where the chip's grid lands on it.
 # The keep-out's routing blockages on M1 to M7 and V1 to V8 cut every strap below M8
 # at its edge and keep vias out; the M8 and M9 meshes pass over it.
-define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 2 - $m5_width}] -pitch $m5_pitch -offset 0.3

@@ -35,8 +35,10 @@ set top_signal_layer M7
 set top_supply_layer M9
 
 # Floorplan
+# The outline of the RTL freeze, which holds the cells at 50% utilization
+set die_width 172.8
+set die_height 345.6
 set utilization 0.50
-set aspect 2.0
 set die_margin 1.08
 set west_share 0.5
 set stack_channel 30.0
@@ -49,6 +51,7 @@ set macro_halo 1.08
 # end-of-line rule allows. One track apart, the two obstructions broke the 0.072 um
 # spacing of wide M4.
 set stack_gap 0.096
+set sideband_channel 3.0
 set ingress_layers {M4 M6}
 set egress_layers {M4 M6}
 set egress_span 150.0
@@ -65,8 +68,11 @@ set tap_distance 20
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
+# M6 is the only horizontal layer over the macros, and a 0.288 um strap with its wide-metal
+# spacing takes seven of the nine M6 tracks of the gcell row it crosses. Straps every
+# 10.8 um, in line with M7, left global route short of M6 at fewer macro edges.
 set m6_width 0.288
-set m6_pitch 5.4
+set m6_pitch 10.8
 set m7_width 0.544
 set m7_pitch 10.8
 set m8_width 1.6

@@ -3,7 +3,8 @@ set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : ""}]
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # Targets of the plan
-set target_aspect 2.0
+set target_die_width 172.8
+set target_die_height 345.6
 set target_utilization 0.50
 set target_keepout_size 24.0
 set target_keepout_from_east [expr {1.0 / 3}]
@@ -40,10 +41,8 @@ set die_y0 [$die yMin]
 set die_y1 [$die yMax]
 
 # Outline
-set aspect_found [expr {double([$die dy]) / [$die dx]}]
-verdict [expr {abs($aspect_found - $target_aspect) <= 0.01 * $target_aspect}] outline \
-    [format "die %.3f x %.3f um, height %.4f times the width (%.1f wanted, 1%% allowed)" \
-         [um [$die dx]] [um [$die dy]] $aspect_found $target_aspect]
+verdict [expr {abs([um [$die dx]] - $target_die_width) < 0.001 && abs([um [$die dy]] - $target_die_height) < 0.001}] outline \
+    [format "die %.3f x %.3f um (%.1f x %.1f wanted)" [um [$die dx]] [um [$die dy]] $target_die_width $target_die_height]
 
 # Utilization: cells, taps and macros over the core, as placed
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -246,7 +245,7 @@ verdict [expr {![llength $macro_faults]}] macros \
 
 # Flow settings against the targets
 set setting_faults {}
-foreach {name target} [list aspect $target_aspect utilization $target_utilization keepout_size $target_keepout_size \
+foreach {name target} [list die_width $target_die_width die_height $target_die_height utilization $target_utilization keepout_size $target_keepout_size \
                            keepout_from_east $target_keepout_from_east group_height $target_group_height \
                            egress_span $target_egress_span north_layer $target_north_layer scan_chain_count $target_chains] {
     set value [set $name]
