@@ -69,3 +69,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_port_gbps"
 min = 100.0
+
+# Outline at RTL freeze: 50% utilization, 172.8 x 345.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 59720.0
