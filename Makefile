@@ -29,7 +29,7 @@ export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := constraints/func.sdc
 
 .PHONY: ci measure gated-flops vt-share macro-idle power-ratios power-sources synth synth-units floorplan place cts global-route route gds picture ci-flow ci-function equivalence early \
-    floorplan-check scan-shift reset-x gate-timing ir-map signoff ir congestion clean FORCE
+    floorplan-check scan-shift reset-x gate-timing clock-tree congestion-map ir-map signoff ir congestion handoff handoff-check views clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -108,6 +108,14 @@ $(FLOW_DIR)/ir.rpt: $(STAMPS)/ir.sha
 	    || { tail -20 $(FLOW_DIR)/ir.log; exit 1; }
 	@cat $@
 
+# Overflow of the last global route over the placement density, and none allowed
+CONGESTION_MAP ?= $(BUILD)/congestion_map.png
+congestion-map: $(FLOW_DIR)/global_route.odb
+	python3 scripts/congestion_map.py $(FLOW_DIR)/global_route.def \
+	    $(FLOW_DIR)/congestion_global_route_repaired.rpt $(CONGESTION_MAP) \
+	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef --keepout $(FLOW_DIR)/keepout.txt \
+	    --title "Global route after repair, $(LAYOUT_COMMIT)" --max-edges 0
+
 # Global route of the placed design, for overflow and the congestion map
 congestion: $(FLOW_DIR)/place.odb
 	ROUTE_STAGE=place $(LAYOUT) -log $(FLOW_DIR)/congestion.log flow/congestion.tcl > /dev/null 2>&1 \
@@ -133,7 +141,8 @@ equivalence: $(if $(filter synth,$(EQ_STAGE)),$(SYNTH_NETLIST),$(FLOW_DIR)/$(EQ_
 	$(EQUIV) $(TOP) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/equivalence/$(EQ_STAGE) $(RTL_FILES)
 
 # Measurements on a netlist with the bench's activity: gated flops, Vt shares, macro
-# enables at idle and the power ratios of the three workloads at the typical corner
+# enables at idle and the power ratios of the three workloads at the typical corner on
+# the routed wires
 MEASURE := $(BUILD)/measure
 MEASURE_STAGE ?= final
 MEASURE_NETLIST ?= $(if $(filter synth,$(MEASURE_STAGE)),$(SYNTH_NETLIST),$(FLOW_DIR)/$(MEASURE_STAGE).v)
@@ -152,8 +161,10 @@ macro-idle: $(MEASURE)/$(MEASURE_STAGE)/idle.saif
 	python3 scripts/macro_idle.py $(MEASURE)/rtl/idle.vcd --log $(MEASURE)/rtl/idle.log
 	python3 scripts/macro_idle.py $(MEASURE)/$(MEASURE_STAGE)/idle.saif
 
+# Power reads the extraction of the routed database, which must match MEASURE_NETLIST
+POWER_SPEF ?= $(FLOW_DIR)/final.spef
 power-ratios: $(foreach run,idle two_port workload,$(MEASURE)/$(MEASURE_STAGE)/$(run).saif)
-	python3 scripts/power_ratios.py $(MEASURE_NETLIST) --activity $(MEASURE)/$(MEASURE_STAGE)
+	python3 scripts/power_ratios.py $(MEASURE_NETLIST) --activity $(MEASURE)/$(MEASURE_STAGE) --spef $(POWER_SPEF)
 
 measure:
 	status=0; \
@@ -175,19 +186,22 @@ ci-function:
 early: $(FLOW_DIR)/$(PLACED_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/$(PLACED_STAGE).def
 
-# The whole rebuild from a clean tree to GDS, sign-off and the project's own checks, outside CI.
-# Every step runs, and the target fails if any of them did.
+# The whole rebuild from a clean tree to GDS, the hand-off views, sign-off and the project's
+# own checks, outside CI. Every step runs, and the target fails if any of them did.
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds picture
+	$(MAKE) gds picture handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) congestion-map || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) floorplan-check PLACED_STAGE=final || status=1; \
 	$(MAKE) gate-timing || status=1; \
+	$(MAKE) clock-tree || status=1; \
 	$(MAKE) ir-map || status=1; \
 	$(MAKE) measure MEASURE_STAGE=final || status=1; \
+	$(MAKE) handoff-check || status=1; \
 	exit $$status
 
 # Root-gate enable setup at SS and hold behind the clock gates at FF, on the parasitics
@@ -198,9 +212,26 @@ gate-timing: $(FLOW_DIR)/final.odb
 	    > /dev/null 2>&1; status=$$?; grep -E "^(Root gate|Registers behind|GATE TIMING)" $(BUILD)/gate_timing.log; \
 	    test $$status -eq 0 && grep -q "^GATE TIMING DONE" $(BUILD)/gate_timing.log
 
-# Map of the static drop at full load, from the pin voltages of the last whole sign-off run
+# Insertion delay and skew of each clock branch at SS, TT and FF, on the parasitics of the
+# last whole sign-off run
+CLOCK_TREE_DIR ?= $(BUILD)/clocktree
+clock-tree: $(FLOW_DIR)/final.odb
+	@mkdir -p $(CLOCK_TREE_DIR)
+	CLOCK_SPEF_DIR=$(SIGNOFF_RUN_DIR)/parasitics CLOCK_SINKS=$(CLOCK_TREE_DIR)/sinks.tsv \
+	    $(LAYOUT) -log $(CLOCK_TREE_DIR)/clock_tree.log scripts/clock_tree.tcl > /dev/null 2>&1; status=$$?; \
+	    grep -E "^(Clock tree|Clock insertion|CLOCK TREE)" $(CLOCK_TREE_DIR)/clock_tree.log; \
+	    test $$status -eq 0 && grep -q "^CLOCK TREE DONE" $(CLOCK_TREE_DIR)/clock_tree.log
+
+# Maps of both rails at full load and 1.25 times full load, from the pin voltages of the last
+# whole sign-off run (make ir-map IR_MAP_RUN="run 2" names the run in the title)
+IR_MAP ?= $(BUILD)/irmap/ir_map.png
+IR_MAP_RUN ?=
 ir-map:
-	python3 scripts/ir_map.py $(SIGNOFF_RUN_DIR) $(BUILD)/ir_map.png
+	@mkdir -p $(dir $(IR_MAP))
+	python3 scripts/ir_map.py $(SIGNOFF_RUN_DIR) $(IR_MAP) --def $(FLOW_DIR)/final.def \
+	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef --sources signoff/xsw.power_sources.toml \
+	    --keepout $(FLOW_DIR)/keepout.txt --limits signoff/xsw.limits.toml \
+	    $(if $(IR_MAP_RUN),--run-name "$(IR_MAP_RUN)")
 
 floorplan-check: $(FLOW_DIR)/$(PLACED_STAGE).odb
 	CHECK_DEF=$(FLOW_DIR)/$(PLACED_STAGE).def openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
@@ -211,5 +242,91 @@ floorplan-check: $(FLOW_DIR)/$(PLACED_STAGE).odb
 power-sources: $(FLOW_DIR)/pdn.odb
 	cp $(FLOW_DIR)/power_sources.toml signoff/xsw.power_sources.toml
 
+# Hand-off views of the routed block
+# The views' header names the last commit that changed the layout's inputs, so that a
+# rebuild at a later commit writes the same header as the copies in views/. Scripts that
+# only read the layout (hand-off, IR drop, congestion, picture) and the tools' notes and
+# logs are no inputs.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+LAYOUT_INPUTS := rtl design.json constraints flow tools/synth.tcl tools/tools.mk tools/hooks \
+    ':(exclude)flow/handoff_*' ':(exclude)flow/ir.tcl' ':(exclude)flow/congestion.tcl' ':(exclude)flow/picture.py'
+LAYOUT_COMMIT := $(shell git log -1 --format=%h -- $(LAYOUT_INPUTS))$(if $(shell git status --porcelain -- $(LAYOUT_INPUTS)),+)
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR)
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,xsw.gds xsw.lef xsw.v xsw_pg.v \
+    $(foreach corner,$(HANDOFF_CORNERS),xsw_$(corner).spef) \
+    $(foreach case,$(HANDOFF_CASES),xsw_$(case).lib xsw_$(case).sdc))
+
+handoff: $(HANDOFF_VIEWS)
+
+# The final GDS with the kit's cell layouts, fillers and decaps; the kit has no metal fill
+$(HANDOFF_DIR)/xsw.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/views.done: $(FLOW_DIR)/final.odb flow/handoff_views.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)/check
+	$(HANDOFF_ENV) $(LAYOUT) -log $(@D)/views.log flow/handoff_views.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(@D)/views.log; exit 1; }
+	@touch $@
+
+$(HANDOFF_DIR)/xsw.raw.lef $(HANDOFF_DIR)/xsw.v $(HANDOFF_DIR)/xsw_pg.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/xsw_$(corner).spef): $(HANDOFF_DIR)/views.done
+
+$(HANDOFF_DIR)/xsw.lef: $(HANDOFF_DIR)/xsw.raw.lef flow/handoff_header.py
+	python3 flow/handoff_header.py lef $< $@ --title "xsw abstract" \
+	    --generator flow/handoff_views.tcl --commit "$(LAYOUT_COMMIT)"
+
+# Constraints of each mode without the port drivers, for the timing abstracts: a driver on
+# the clock pin would go into every arc.
+$(HANDOFF_DIR)/sdc/%: constraints/%
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+HANDOFF_SDC_FILES := $(addprefix $(HANDOFF_DIR)/sdc/,$(notdir $(CONSTRAINTS)))
+
+$(HANDOFF_DIR)/xsw_%.raw.lib: $(HANDOFF_DIR)/views.done $(HANDOFF_SDC_FILES) flow/handoff_timing.tcl $(FLOW_COMMON)
+	@if grep -q set_driving_cell $(HANDOFF_SDC_FILES); then echo "set_driving_cell left in $(HANDOFF_DIR)/sdc"; exit 1; fi
+	$(HANDOFF_ENV) HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$(call handoff_mode,$*).sdc \
+	    $(LAYOUT) -log $(HANDOFF_DIR)/timing_$*.log flow/handoff_timing.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/timing_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/xsw_%.raw.sdc: $(HANDOFF_DIR)/views.done flow/handoff_ports.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	$(HANDOFF_ENV) HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+	    $(LAYOUT) -log $(HANDOFF_DIR)/ports_$*.log flow/handoff_ports.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/ports_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/xsw_%.lib: $(HANDOFF_DIR)/xsw_%.raw.lib flow/handoff_header.py
+	python3 flow/handoff_header.py lib $< $@ --generator flow/handoff_timing.tcl --commit "$(LAYOUT_COMMIT)" \
+	    --title "xsw timing abstract, mode $(call handoff_mode,$*), corner $(call handoff_corner,$*)"
+
+$(HANDOFF_DIR)/xsw_%.sdc: $(HANDOFF_DIR)/xsw_%.raw.sdc flow/handoff_header.py
+	python3 flow/handoff_header.py sdc $< $@ --generator flow/handoff_ports.tcl --commit "$(LAYOUT_COMMIT)" \
+	    --title "xsw constraints at the pins, mode $(call handoff_mode,$*), corner $(call handoff_corner,$*) (ps, fF)"
+
+# Committed copies of the abstract and the func timing abstracts
+VIEWS := xsw.lef xsw_func_SS.lib xsw_func_TT.lib xsw_func_FF.lib
+views: $(addprefix $(HANDOFF_DIR)/,$(VIEWS))
+	@mkdir -p views
+	cp $^ views/
+
+# Read-back of the views: LEF against GDS, the netlist against the database, and the
+# func timing abstracts against flat timing at the same corner
+handoff-check: handoff
+	status=0; \
+	python3 scripts/check_handoff_layout.py $(HANDOFF_DIR)/xsw.lef $(HANDOFF_DIR)/xsw.gds || status=1; \
+	$(HANDOFF_ENV) $(LAYOUT) -log $(HANDOFF_DIR)/check/database.log scripts/check_handoff_netlist.tcl > /dev/null 2>&1 \
+	    && python3 scripts/check_handoff_netlist.py $(HANDOFF_DIR)/check/database_masters.tsv $(HANDOFF_DIR)/check/database_ports.tsv \
+	        $(HANDOFF_DIR)/xsw.v $(HANDOFF_DIR)/xsw_pg.v || status=1; \
+	python3 scripts/check_handoff_timing.py $(HANDOFF_DIR) $(HANDOFF_CORNERS) || status=1; \
+	exit $$status
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence $(HANDOFF_DIR) $(CLOCK_TREE_DIR) \
+	    $(MEASURE) $(BUILD)/scan_shift $(BUILD)/reset_x $(BUILD)/irmap $(CONGESTION_MAP)

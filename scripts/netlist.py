@@ -62,6 +62,7 @@ class Netlist:
         self.module = None
         self.inputs = set()
         self.outputs = set()
+        self.inouts = set()
         self.instances = []
         self.aliases = {}
 
@@ -120,8 +121,8 @@ def read_declaration(stream, netlist, kind):
         elif token != ",":
             names.append(name_of(token))
         token, line = next(stream)
-    if kind in ("input", "output"):
-        target = netlist.inputs if kind == "input" else netlist.outputs
+    if kind in ("input", "output", "inout"):
+        target = {"input": netlist.inputs, "output": netlist.outputs, "inout": netlist.inouts}[kind]
         for name in names:
             if width:
                 step = 1 if width[1] >= width[0] else -1
