@@ -508,7 +508,9 @@ The grid has rails on M1 (doubled on M2), straps on M5, M6 and M7 over cells
 and macros, and wide M8 and M9 meshes under the bumps. M5 straps stand every
 5.4 um. M6 is the only horizontal signal layer over the macros, so its straps
 stand every 10.8 um, in line with M7, because each one takes about seven of the
-nine M6 tracks of the gcell row it crosses. The M8 and M9 meshes are the
+nine M6 tracks of the gcell row it crosses. In the rows of the slot tables they
+stand every 5.4 um. The banks are narrow and reach only one or two M5 straps,
+and with M6 every 10.8 um there the VSS drop at their pins was 3.2%. The M8 and M9 meshes are the
 block's supply pins. The macros take the M5
 straps on their M4 supply pins. M1 to M7 stop at the keep-out edge, and via
 stacks from M9 down stand on all four sides of it to feed the crossbar, which

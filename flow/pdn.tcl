@@ -48,6 +48,30 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 2 - $m5_width}] -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$m6_pitch / 2 - $m6_width}] -pitch $m6_pitch -offset 0.5
+
+# M6 over the slot tables
+# The banks are narrow, so their supply pins reach only one or two M5 straps each, and
+# their current climbs to M7 through the M6 straps that cross those. With M6 every
+# 10.8 um the VSS drop at the banks was 3.2% at sign-off. In the banks' rows the M6
+# straps therefore stand every 5.4 um again, with the added ones running across the core.
+set bank_y0 1e30
+set bank_y1 -1e30
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set box [$inst getBBox]
+    set bank_y0 [expr {min($bank_y0, [$box yMin] / double($dbu))}]
+    set bank_y1 [expr {max($bank_y1, [$box yMax] / double($dbu))}]
+}
+if {$bank_y1 < $bank_y0} { error "pdn: no slot-table bank found" }
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set first [expr {int(ceil(($bank_y0 - $core_y0 - 0.5 - $m6_pitch / 4) / $m6_pitch))}]
+set last [expr {int(floor(($bank_y1 - $core_y0 - 0.5 - $m6_pitch / 4) / $m6_pitch))}]
+set fill_count [expr {$last - $first + 1}]
+foreach net {VSS VDD} phase {0.25 0.75} {
+    add_pdn_stripe -grid core -layer M6 -width $m6_width -nets $net -number_of_straps $fill_count \
+        -pitch $m6_pitch -offset [format %.3f [expr {0.5 + ($first + $phase) * $m6_pitch}]]
+}
+puts "Grid: $fill_count pairs of M6 straps added over the slot tables"
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset $m7_offset
 foreach centre $m7_hugs net {VSS VDD VDD VSS} {
     add_pdn_stripe -grid core -layer M7 -width $m7_width -nets $net -number_of_straps 1 \
