@@ -29,7 +29,7 @@ export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := constraints/func.sdc
 
 .PHONY: ci measure gated-flops vt-share macro-idle power-ratios power-sources synth synth-units floorplan place cts global-route route gds picture ci-flow ci-function equivalence early \
-    floorplan-check scan-shift reset-x gate-timing clock-tree congestion-map ir-map signoff ir congestion handoff handoff-check views clean FORCE
+    floorplan-check scan-shift reset-x gate-timing clock-tree congestion-map ir-map signoff release ir congestion handoff handoff-check views clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -203,6 +203,11 @@ signoff:
 	$(MAKE) measure MEASURE_STAGE=final || status=1; \
 	$(MAKE) handoff-check || status=1; \
 	exit $$status
+
+# The release bars on the layout that make signoff built. A release compares its figures
+# with runs/signoff.csv, so the record comes from make signoff SIGNOFF_FLAGS=--record first.
+release:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release
 
 # Root-gate enable setup at SS and hold behind the clock gates at FF, on the parasitics
 # of the last whole sign-off run
