@@ -27,3 +27,7 @@ second_signoff_run1,signoff func,40.4,0,2.1,,0,31070,RTL c8af0b1 flow 36dfb5e (b
 second_signoff_run1,signoff shift,3099.3,,2.1,,0,31070,RTL c8af0b1 flow 36dfb5e (before the ECO stage)
 second_signoff_run2,signoff func,40.4,0,8.2,,0,31074,RTL c8af0b1 flow 9eb8918 bench f6a9b06 (SIGNOFF PASS)
 second_signoff_run2,signoff shift,3099.3,,8.2,,0,31074,RTL c8af0b1 flow 9eb8918 bench f6a9b06 (SIGNOFF PASS)
+gr_trial_banks_west,global_route,83.0,0,10.0,1,,,freeze netlist; banks at the west end of the middle band (record Global-route overflow)
+gr_trial_m6_10p8,global_route,21.1,0,10.0,8,,,freeze netlist; M6 straps every 10.8 um
+gr_flow_c55fc91,global_route,14.8,0,10.0,4,,31062,RTL d6ccb94 flow c55fc91 (banks west, sideband strips, M6 every 10.8 um)
+route_c55fc91,eco,15.1,0,9.2,4,0,31064,RTL d6ccb94 flow c55fc91; router-side extraction
