@@ -316,3 +316,31 @@ fixed in the RTL.
        against a write, every write read back, ``apb_pready`` checked outside
        the access phase in every run), which fails at ten of its 90 steps on
        the old bridge; the bridge's unit test (180 releases in 500 ps steps)
+
+Weaknesses left open
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - ID
+     - Severity
+     - Case
+     - Reasoning
+     - Covered by
+   * - W-1
+     - Minor
+     - The mutation run leaves one survivor in every sign-off run: the first
+       stage of ``u_regs.u_bridge_sync``, the core's copy of the bridge's
+       reset status, inverted.
+     - With it the core arms as soon as it sees the status low, not low and
+       then high. Arming early changes no answer, because a request raised
+       while the status is low reaches the core together with the low and is
+       refused either way. It could only fail to arm if a request covered
+       the whole low, and the low lasts at least two ``pclk`` periods while
+       the bridge drops its request at the next edge. Only with
+       ``test_mode`` high, which is not a functional mode, does it change an
+       answer.
+     - No test at the ports can see it. The design is not changed for it
+       (testbench README, "Not checked").

@@ -174,34 +174,36 @@ clock is the one choice in the skew figure. It costs setup into the flight flops
 gains nothing on the enable path today, as the table shows, so it is a candidate for the
 next revision of the specification, not a fault of the tree.
 
-The layout of c55fc91, read by ``make clock-tree`` on the parasitics of run 3 (the whole
-sign-off run on that layout), in ps at SS:
+The layout of release 1.0 (inputs of 0412136), read by ``make clock-tree`` in run 4 on
+that run's parasitics, in ps at SS:
 
 ================================  ======  ======================  =====
 Branch                            Sinks   SS                      Skew
 ================================  ======  ======================  =====
-clk, ungated registers            93      312.7-338.5 (326.4)     25.8
-clk, root gate's enable flops     6       209.7 (209.7)           0.0
-clk, clock gate CLK pins          286     207.9-304.8 (285.6)     96.9
-clk, behind one gate              15,913  309.5-338.0 (322.1)     28.4
-clk, behind the root gate         186     316.0-337.7 (325.6)     21.7
-clk, macro clock pins             16      269.9-387.0 (321.3)     117.1
-clk, all registers                16,198  209.7-338.5 (322.2)     128.8
-pclk, all registers               93      160.4-168.3 (166.3)     7.9
+clk, ungated registers            93      309.2-335.3 (321.8)     26.1
+clk, root gate's enable flops     6       209.5 (209.5)           0.0
+clk, clock gate CLK pins          286     191.5-305.2 (281.5)     113.7
+clk, behind one gate              15,913  302.0-332.6 (317.8)     30.6
+clk, behind the root gate         186     315.8-334.1 (325.8)     18.3
+clk, macro clock pins             16      270.5-382.4 (314.2)     112.0
+clk, all registers                16,198  209.5-335.3 (317.9)     125.8
+pclk, all registers               93      174.2-183.0 (181.4)     8.8
 ================================  ======  ======================  =====
 
-The register skew is 128.8 ps, of which all but 29.0 ps is the early flight register.
-The macro clock pins spread over 117 ps instead of 169, the slot-table read clocks are
-one buffer deep like the rest, and the stage added 5,182 hold cells (5,304 before), 613
-leaf and 101 other tree buffers and 16 macro clock buffers.
+The register skew is 125.8 ps, of which all but 33.3 ps is the early flight register.
+The macro clock pins spread over 112 ps instead of 169, and the slot-table read clocks
+are one buffer deep like the rest. The clock-tree stage added 5,314 hold cells (5,304 on
+the freeze layout), 618 leaf and 133 other tree buffers and 16 macro clock buffers. On
+the layout of c55fc91 (run 3's parasitics) the same script gave 128.8 ps of register
+skew and 117.1 ps of macro spread.
 
-Insertion delay for chip integration, mean register arrival (min, max) in ps:
+Insertion delay for chip integration, mean register arrival (min, max) in ps, run 4:
 
 =======  =====================  =====================  =====================
 Clock    SS                     TT                     FF
 =======  =====================  =====================  =====================
-clk      322.2 (209.7, 338.5)   241.1 (157.7, 253.8)   196.7 (129.3, 207.4)
-pclk     166.3 (160.4, 168.3)   124.7 (120.3, 126.5)   100.8 (97.0, 102.5)
+clk      317.9 (209.5, 335.3)   241.1 (161.7, 254.8)   198.5 (135.5, 211.1)
+pclk     181.4 (174.2, 183.0)   136.2 (130.4, 137.7)   110.5 (105.0, 112.3)
 =======  =====================  =====================  =====================
 
 Not checked

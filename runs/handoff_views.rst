@@ -302,3 +302,28 @@ are now those of commit c55fc91, which a rebuild will name.
 Not checked: the shift abstracts against flat timing, the reset pins ``rst_n`` and
 ``presetn`` (bounded by ``set_max_delay -ignore_clock_latency``, which the abstract's arcs
 cannot follow, so their paths are left out on both sides), and the SPEF against sign-off's.
+
+Views of release 1.0 (run 4)
+----------------------------
+
+``make signoff`` on a clean clone of commit 5b9e73b built the views from the layout of
+0412136, and the sign-off run's ``rebuilt`` check found the LEF and the three func
+Liberty files equal to the copies in ``views/`` (4 of 4 items). ``make handoff-check`` then
+read them back::
+
+    Size: 172.8 x 345.6 um in both
+    Pins: 3324 signal pins in both, each LEF shape inside its GDS pin shape (M4 1892, M5 119, M6 1313)
+    Supply pin VDD: 58 straps on M8, 29 straps on M9, each on GDS metal
+    Supply pin VSS: 57 straps on M8, 28 straps on M9, each on GDS metal
+    HANDOFF LAYOUT PASS
+    Netlist build/handoff/xsw.v: 221662 instances of 182 masters, database 221662 of 182
+    Netlist build/handoff/xsw_pg.v: 3326 ports as in the database, with VDD and VSS as inout
+    HANDOFF NETLIST PASS
+    Corner   Compared Untimed Lost  Credit (ps)  Optimistic (ps)               Pessimistic (ps)              Result
+    SS           6584      56    0        27.90  +0.62 egr4_data[79] hold      -2.05 apb_prdata[23] setup    pass
+    TT           6584      56    0        20.15  +0.63 egr4_data[246] hold     -1.81 apb_prdata[30] setup    pass
+    FF           6584      56    0        15.48  +0.73 ing5_data[69] setup     -1.64 ing1_ready setup        pass
+    HANDOFF TIMING PASS
+
+The shift abstracts, the reset pins and the hand-off SPEF against sign-off's extraction
+were not compared.

@@ -31,3 +31,7 @@ gr_trial_banks_west,global_route,83.0,0,10.0,1,,,freeze netlist; banks at the we
 gr_trial_m6_10p8,global_route,21.1,0,10.0,8,,,freeze netlist; M6 straps every 10.8 um
 gr_flow_c55fc91,global_route,14.8,0,10.0,4,,31062,RTL d6ccb94 flow c55fc91 (banks west, sideband strips, M6 every 10.8 um)
 route_c55fc91,eco,15.1,0,9.2,4,0,31064,RTL d6ccb94 flow c55fc91; router-side extraction
+third_signoff_run3,signoff func,25.3,0,8.7,4,0,31064,RTL d6ccb94 flow c55fc91 (stopped after ir failed: VSS 3.17% at the slot-table banks)
+grid_fill_0412136,eco,34.2,0,8.6,12,0,31081,flow 0412136 (M6 every 5.4 um in the banks' rows); sign-off ir alone: VSS 2.09%
+third_signoff_run4,signoff func,41.8,0,8.3,12,0,31081,make signoff on a clean clone of 5b9e73b (SIGNOFF PASS; congestion-map fails)
+third_signoff_run4,signoff shift,2976.8,,7.3,12,0,31081,make signoff on a clean clone of 5b9e73b (SIGNOFF PASS)
