@@ -35,3 +35,4 @@ third_signoff_run3,signoff func,25.3,0,8.7,4,0,31064,RTL d6ccb94 flow c55fc91 (s
 grid_fill_0412136,eco,34.2,0,8.6,12,0,31081,flow 0412136 (M6 every 5.4 um in the banks' rows); sign-off ir alone: VSS 2.09%
 third_signoff_run4,signoff func,41.8,0,8.3,12,0,31081,make signoff on a clean clone of 5b9e73b (SIGNOFF PASS; congestion-map fails)
 third_signoff_run4,signoff shift,2976.8,,7.3,12,0,31081,make signoff on a clean clone of 5b9e73b (SIGNOFF PASS)
+third_signoff_run5,signoff release,41.8,0,7.3,12,0,31081,make release on run 4's layout at 8af9121 (SIGNOFF PASS with the release bars)

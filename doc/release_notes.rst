@@ -1,0 +1,108 @@
+Manosque-XSW release 1.0
+========================
+
+Release 1.0 hands ``xsw``, the six-port 66b block switch of the 600G transport chip, to
+chip integration. The block is one flat ASAP7 layout with 14 SRAM macros, clocked by
+``clk`` at 1.09375 GHz (914.2857 ps) and by ``pclk`` at 100 MHz. How to place and connect
+it is described in Manosque-XSW integration notes.
+
+The views were built from the layout inputs of commit 0412136, by ``make signoff`` on a
+clean clone of commit 5b9e73b (run 4). The release itself is the commit that contains
+this note.
+
+Views
+-----
+
+===========================================  ===========================================================
+View                                         Contents
+===========================================  ===========================================================
+``xsw.gds``                                  Layout with filler and decap cells. The macros are empty
+                                             cells, as the kit has no layout for them.
+``xsw.lef``                                  Abstract with signal pins on M4, M5 and M6, ``VDD`` and
+                                             ``VSS`` as pins of their M8 and M9 straps, and
+                                             obstructions on M1 to M7 that are open at the keep-out.
+``xsw_func_{SS,TT,FF}.lib``                  Timing abstracts of the functional mode.
+``xsw_shift_{SS,TT,FF}.lib``                 Timing abstracts of the scan shift mode.
+``xsw.v``                                    Netlist without supply pins.
+``xsw_pg.v``                                 Netlist with ``VDD`` and ``VSS``.
+``xsw_SS.spef``, ``xsw_TT.spef``,            Extraction of the routed block, one per corner.
+``xsw_FF.spef``
+``xsw_{func,shift}_{SS,TT,FF}.sdc``          Constraints at the pins, one file per mode and corner.
+===========================================  ===========================================================
+
+The LEF and the three func Liberty files are also committed as ``views/xsw.lef`` and
+``views/xsw_func_{SS,TT,FF}.lib``. The record "Hand-off views of the routed block"
+describes how each view is written and read back.
+
+Main figures
+------------
+
+Run 4 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 5b9e73b, and
+run 5 is ``make release`` on the layout that run 4 built. The clock figures come from
+the clock-tree script on run 4's parasitics, and the power ratios from ``make measure``
+in run 4.
+
+========================================  ===================  ==================================
+Figure                                    Limit                Run 4
+========================================  ===================  ==================================
+Sign-off verdict                          SIGNOFF PASS         SIGNOFF PASS, 28 checks passed
+Release bars (run 5)                      pass                 pass (run 5)  
+Setup slack, func (SS, TT, FF)            >= 0                 +41.8, +252.5, +313.9 ps
+Hold slack, func (SS, TT, FF)             >= 0                 +20.7, +15.8, +8.3 ps
+Setup slack, shift at SS                  >= 0 at 10 ns        +2.98 ns
+clk insertion delay, mean (SS, TT, FF)                         317.9, 241.1, 198.5 ps
+clk register skew (SS, TT, FF)                                 125.8, 93.1, 75.5 ps
+pclk insertion delay, mean (SS, TT, FF)                        181.4, 136.2, 110.5 ps
+Static IR drop at full load               at most 2.4%         VSS 2.09%, VDD 1.47%
+Cell power at TT, full load                                    23.288 mW (estimate)
+Idle and two-port cell power              15%, 45%             11.01%, 40.02% of full load
+Die                                       at most 59,720 um2   172.8 x 345.6 um, 59,719.7 um2
+Synthesized and routed cells              about 50,000         51,163 and 69,417
+Router and DRC markers                    none                 none
+LVS                                       pass                 pass (7 of 7, macros as black
+                                                               boxes)
+Bench, port throughput                    100.000 Gb/s         100.000 Gb/s
+Global route overflow                     none                 12 gcell edges (open)
+========================================  ===================  ==================================
+
+Known weaknesses
+----------------
+
+- Global routing ends with 12 gcell edges one track over the adjusted capacity, all
+  with free tracks, and detailed routing ends without a violation. They lie at the pin
+  edge of the north stack of port 4, where the read data of port 3 crosses two stacks on
+  M6 (record "Global-route overflow at the macro edges"). ``make congestion-map`` fails
+  on them, so ``make signoff`` ends with an error although the sign-off run passes.
+- The block has more cells than planned. The plan counted about 50,000, and the RTL
+  synthesizes to 51,163 cells with the jitter monitors at their lower bound
+  of 12, so no monitor count reaches the plan. Placement and routing add hold buffers
+  and the clock tree, and the routed layout of run 4 has 69,417 standard cells, taps,
+  fillers and decaps aside. Most of the difference at synthesis is
+  inverters, because the kit's flip-flops have only an inverted output (record "Monitor
+  count from the first cell count").
+- One mutant survives every testbench run in run 4, the first stage of
+  ``u_regs.u_bridge_sync`` inverted. No test at the ports can see it in functional operation. Only with
+  ``test_mode`` high does it change an answer, by refusing every later access after a
+  core reset that leaves the bridge's reset status low for a single ``pclk`` period
+  (Testbench, section "Not checked").
+- The timing abstracts differ from flat timing. Their arcs carry no derate, so the SDC
+  at the pins keeps the block-wide derates, and a top that uses its own derates must
+  apply them to the abstracts. The abstracts cannot give the credit for the clock path
+  shared with the reference register, so they are pessimistic at the outputs, by up to
+  27.90 ps at SS, 20.15 ps at TT and 15.48 ps at FF in run 4. The shift
+  abstracts, the reset pins and the SPEF against sign-off's extraction were not compared
+  (record "Hand-off views of the routed block").
+- The SRAM views are typical only. The macros' timing arcs take a doubled derate, and
+  every power and IR figure that includes them is an estimate. Sign-off adds the
+  full-access macro power to the Liberty power, so its power and IR figures count each
+  macro twice (page "Power", section "The sign-off figure").
+- The ``clk`` register skew is mostly the early branch of the six enable flops of the
+  root clock gate, clocked with the gate. The change that puts them back on the tree was
+  tried only at the clock-tree stage (record "Clock tree branches and the 124 ps of
+  skew").
+- The kit has no antenna, metal-fill or LVS rules. LVS traced the metal to the cells'
+  pins with the macros as black boxes, and the DRC deck runs on 126 of the die's 630
+  windows. Crosstalk and electromigration were not analysed.
+- The testbench does not run counter saturation, residences past 2^17 cycles,
+  overlapping regions, a swap request in the boundary cycle, a parity error together
+  with an injection, or ``test_mode`` (Testbench, section "Not checked").
