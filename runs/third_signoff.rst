@@ -66,7 +66,8 @@ The sign-off run::
     SIGNOFF PASS xsw: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
 ``lock`` had nothing to compare, since the clone stands where no lock folder lies beside
-it. It passed in the work tree (runs 3 and 5) and in CI. ``record`` wrote
+it. It passed in the work tree (runs 3 and 5), and a clone in CI has no lock folder
+beside it either. ``record`` wrote
 ``runs/signoff.csv``. Figures against run 2:
 
 ===============================  ===================  ===================
