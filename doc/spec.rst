@@ -434,7 +434,7 @@ edge, and the widths of the strips follow from the outline.
 
                   north edge: APB, test, clk and rst_n pins (M5)
            +-----+----------+----------+---------+----------+------+  338 um
-    ing 3  |     |  P3  MX  | P4  R180 |         |  P5  MX  |      |
+    ing 3  |     |  P3  R0  | P4  MY   |         |  P5  R0  |      |
            |west |  pins W  |  pins E  | channel |  pins W  | east |
     ing 4  |strip|----------+----------| ports 4 |----------+ strip|
            |     |  S3      |  S4      | and 5   |  S5      |      |
@@ -481,8 +481,16 @@ Only R0, MY, MX and R180 are therefore used, and buses cross the macros on M5
 to M7. In each group the first stack faces west toward its ingress logic in the
 west strip, the second stands back to back with it and faces east, and the
 third faces west across a channel of about 30 um that holds the logic of the
-second and third ports. The north group mirrors the south group. The groups
-take 0.38 of the height each, which fits a 126 um stack.
+second and third ports. The north group mirrors the south group in place, but
+its macros are turned as in the south group (R0 and MY), not as mirror images.
+Each macro's read-data pins are the bottom 37 um of its pin edge, so in the
+north group they face the sidebands and the switching core. Turned as mirror
+images (MX and R180), the north macros had them at the top, and the loads of
+port 3's read data went to the channel, across both north stacks on M6, where
+global route ran short of tracks (record "Global-route overflow at the macro
+edges"). Those loads are now held by a placement region in the top of the
+pocket between the sidebands of ports 3 and 4, beside port 3's read-data pins.
+The groups take 0.38 of the height each, which fits a 126 um stack.
 
 The middle band is the switching core, with the slot tables, the read control
 and the crossbar. The slot tables stand at its west end so that the rest of the
@@ -492,7 +500,10 @@ banks, and global route ran short of M6 tracks at their pin edge. Each sideband
 has a 3 um soft placement blockage along its back edge, where wires from the
 cells beside it turn to cross it on M6. The keep-out for the chip's thermal monitor is 24 x 24 um,
 centred a third of the core width in from the east edge and at mid-height. It
-takes no cells, no routing below M8 and no grid vias. The read buses and the
+takes no cells, no routing below M8 and no grid vias. Its blockages are widened
+to the gcell lines of global route (0.57 um from the origin), which gives
+24.51 x 24.51 um over the 24 x 24 um area, so that no gcell holds a sliver of
+it, and a soft placement ring of 1.14 um keeps cells back from its edges. The read buses and the
 crossbar outputs pass on both sides of it.
 
 Ingress pins of each port take one sixth of the west edge, beside their own

@@ -90,7 +90,8 @@ proc place {inst x y orient} {
 
 # Buffer groups
 # In each group the first stack faces west, the second stands back to back with it facing
-# east, and the third faces west across the channel. The north group mirrors the south one.
+# east, and the third faces west across the channel. The north group mirrors the south one
+# in place; its macros are turned as in the south group (settings: macro_orients).
 set payload_master [[dict get $payloads 0] getMaster]
 set sideband_master [[dict get $sidebands 0] getMaster]
 set stack_width [um [$payload_master getWidth]]
@@ -117,7 +118,7 @@ foreach port {0 1 2 3 4 5} {
     set north [expr {$port >= 3}]
     set faces_east [expr {$stack == 1}]
     set x [lindex $stack_x $stack]
-    set orient [lindex {{R0 MY} {MX R180}} $north $faces_east]
+    set orient [lindex $macro_orients $north $faces_east]
     set sideband_x [expr {$faces_east ? $x + $stack_width - $sideband_width : $x}]
     if {$north} {
         # One M4 pitch lower, so that snapping the pins onto tracks keeps the macro in the core
@@ -137,6 +138,11 @@ set keepout_y [expr {($core_y0 + $core_y1) / 2}]
 set half [expr {$keepout_size / 2}]
 set keepout [list [expr {$keepout_x - $half}] [expr {$keepout_y - $half}] \
                   [expr {$keepout_x + $half}] [expr {$keepout_y + $half}]]
+# Its edges go out to the router's gcell lines, so that no gcell holds a sliver of it
+set keepout [list [expr {floor([lindex $keepout 0] / $route_gcell + 1e-6) * $route_gcell}] \
+                  [expr {floor([lindex $keepout 1] / $route_gcell + 1e-6) * $route_gcell}] \
+                  [expr {ceil([lindex $keepout 2] / $route_gcell - 1e-6) * $route_gcell}] \
+                  [expr {ceil([lindex $keepout 3] / $route_gcell - 1e-6) * $route_gcell}]]
 puts [format "Floorplan: keep-out %.3f %.3f %.3f %.3f" {*}$keepout]
 
 # Slot tables in the middle band, pins facing east
@@ -160,6 +166,14 @@ lassign [lmap value $keepout { dbu $value }] keepout_x0 keepout_y0 keepout_x1 ke
 odb::dbBlockage_create $block $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
 foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
     odb::dbObstruction_create $block [[$db getTech] findLayer $layer] $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
+}
+# A soft placement ring round the keep-out leaves room for the wires that bend round it
+set ring [dbu $keepout_ring]
+foreach box [list [list [expr {$keepout_x0 - $ring}] [expr {$keepout_y0 - $ring}] $keepout_x0 [expr {$keepout_y1 + $ring}]] \
+                  [list $keepout_x1 [expr {$keepout_y0 - $ring}] [expr {$keepout_x1 + $ring}] [expr {$keepout_y1 + $ring}]] \
+                  [list $keepout_x0 [expr {$keepout_y0 - $ring}] $keepout_x1 $keepout_y0] \
+                  [list $keepout_x0 $keepout_y1 $keepout_x1 [expr {$keepout_y1 + $ring}]]] {
+    [odb::dbBlockage_create $block {*}$box] setSoft
 }
 set keepout_file [open $results/keepout.txt w]
 puts $keepout_file $keepout

@@ -56,6 +56,22 @@ set ingress_layers {M4 M6}
 set egress_layers {M4 M6}
 set egress_span 150.0
 set north_layer M5
+# Macro orientation by group (south, north) and facing (west, east). Every macro stands with
+# its read-data pins at the bottom of its pin edge. In the north group they then face the
+# sidebands and the switching core; turned as mirror images (MX, R180), they stood at the top,
+# and port 3's read data crossed two stacks on M6 to the channel, where global route ran short.
+set macro_orients {{R0 MY} {R0 MY}}
+# The router's gcell (um, from the origin), as its congestion reports give it. The keep-out
+# is widened to whole gcells.
+set route_gcell 0.57
+# A soft placement ring round the keep-out (um)
+set keepout_ring 1.14
+# The loads of port 3's payload read data are held in the top of the pocket between the
+# sidebands of ports 3 and 4, beside port 3's read-data pins (x0 y0 x1 y1, um). Left free,
+# the placer put most of them in the channel east of port 4's stack, and their wires crossed
+# both north stacks on M6.
+set read_pocket_port 3
+set read_pocket {34 238 76 259.3}
 
 # Scan flops that replace the plain ones, by drive
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -103,10 +119,11 @@ set hold_margin 10
 set hold_delay_cells {*/HB*_ASAP7_75t_L}
 
 # Global route
-# M6 is the only horizontal layer over the macros, where ingress buses of ports 1 and 2
-# cross the payload macros, so it keeps less in reserve than the other layers.
+# M6 is the only horizontal layer over the macros, where buses cross the payload macros with
+# no pins or vias below them, so it keeps less in reserve than the other layers: 0.10 leaves
+# eight of its nine tracks in each gcell, where 0.15 left seven.
 set route_adjustment 0.25
-set m6_route_adjustment 0.15
+set m6_route_adjustment 0.10
 
 # Detailed route, with M1 left to pin access
 set bottom_signal_layer M2
