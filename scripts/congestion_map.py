@@ -84,6 +84,11 @@ def read_overflow(path):
         lines = open(path).read().splitlines()
     except OSError as error:
         fail(f"{path}: {error.strerror}")
+    if not any(line.strip() for line in lines):
+        fail(f"{path}: empty report")
+    # The layout's global-route stage writes this one line when the router wrote no report
+    if [line.strip() for line in lines] == ["no violation: the router wrote no congestion report"]:
+        return edges
     for number, line in enumerate(lines, 1):
         line = line.strip()
         if line.startswith("bbox"):
