@@ -8,10 +8,11 @@ edge, egress pins on the east edge, and APB, test, clock and reset pins on the n
 edge. The behaviour at the pins is specified in Manosque-XSW interface and the design in
 the Manosque-XSW design specification.
 
-The figures below belong to the layout of release 1.0, built from the layout inputs of
-commit 0412136, unless a figure names another source. "Run 4" is the ``make signoff``
-that built it on a clean clone of commit 5b9e73b (record "Third sign-off: the closure
-layout").
+The figures below belong to the layout of release 1.1, built from the layout inputs of
+commit 6197f7c, unless a figure names another source. "Run 6" is the ``make signoff``
+that built it on a clean clone of commit 795ec15 (record "Fourth sign-off: global route
+with no overflow"). The pin positions and figures of release 1.0 (run 4) are in this
+page's history.
 
 Outline and layers
 ------------------
@@ -35,28 +36,28 @@ edges and x for the north edge. The pin shapes are 0.084 x 0.024 um on M4, 0.069
 Ports                                         Side   Layers                Pins   Span (um)              Minimum
                                                                                                          pitch (um)
 ============================================  =====  ====================  =====  =====================  ============
-``ing0_*`` (valid, dest, data, ready)         west   M4 149, M6 120        269    33.756 to 56.592       0.048 (M4),
+``ing0_*`` (valid, dest, data, ready)         west   M4 158, M6 111        269    34.064 to 56.592       0.048 (M4),
                                                                                                          0.064 (M6)
-``ing1_*``                                    west   M4 154, M6 115        269    58.620 to 114.192      as above
-``ing2_*``                                    west   M4 157, M6 112        269    119.436 to 152.220     as above
-``ing5_*``                                    west   M4 157, M6 112        269    177.104 to 229.392     as above
-``ing4_*``                                    west   M4 165, M6 104        269    231.420 to 286.992     as above
-``ing3_*``                                    west   M4 154, M6 115        269    289.020 to 311.120     as above
-``egr0_*`` to ``egr5_*`` (valid, data)        east   M4 956, M6 634        1,590  117.968 to 229.200     as above
-``egr_sof``                                   east   M6                    1      198.608
-``apb_*`` except ``apb_paddr[1:0]``           north  M5                    79     30.204 to 79.308       0.048
+``ing1_*``                                    west   M4 162, M6 107        269    58.620 to 114.192      as above
+``ing2_*``                                    west   M4 155, M6 114        269    116.220 to 155.728     as above
+``ing5_*``                                    west   M4 154, M6 115        269    182.124 to 229.392     as above
+``ing4_*``                                    west   M4 154, M6 115        269    231.420 to 286.992     as above
+``ing3_*``                                    west   M4 153, M6 116        269    289.020 to 337.360     as above
+``egr0_*`` to ``egr5_*`` (valid, data)        east   M4 931, M6 659        1,590  117.372 to 228.048     as above
+``egr_sof``                                   east   M6                    1      194.640
+``apb_*`` except ``apb_paddr[1:0]``           north  M5                    79     30.108 to 76.380       0.048
 ``apb_paddr[1]``, ``apb_paddr[0]``            north  M5                    2      171.996, 172.044       0.048
-``rst_n``, ``presetn``, ``test_mode``         north  M5                    3      44.268, 44.316,
-                                                                                  44.508
-``pclk``, ``clk``, ``scan_en``                north  M5                    3      45.180, 64.236,
-                                                                                  65.388
+``rst_n``, ``presetn``, ``test_mode``         north  M5                    3      42.108, 42.012,
+                                                                                  42.300
+``pclk``, ``clk``, ``scan_en``                north  M5                    3      44.124, 64.476,
+                                                                                  65.772
 ``scan_in[*]`` except 0 and 10                north  M5                    14     0.732 to 1.356         0.048
 ``scan_in[10]``, ``scan_in[0]``               north  M5                    2      171.900, 171.948       0.048
-``scan_out[*]``                               north  M5                    16     89.100 to 89.964       0.048
+``scan_out[*]``                               north  M5                    16     91.692 to 92.460       0.048
 ============================================  =====  ====================  =====  =====================  ============
 
 The six egress ports share one span and are interleaved along it, each over about
-105 to 110 um. Each ingress port stays within its own sixth of the west edge, beside the
+106 to 109 um. Each ingress port stays within its own sixth of the west edge, beside the
 buffer stack of that port. The two low address bits are not read by the block, because
 registers are 32-bit aligned.
 
@@ -75,27 +76,27 @@ VSS    M9     28           x = 5.08 + 6k, up to 167.08          y from 1.07 to 3
 Clocks
 ------
 
-The clock pins are on M5 at the north edge, ``clk`` at x = 64.236 um and ``pclk`` at
-x = 45.180 um. The two clocks have no phase relation, and the block synchronizes
+The clock pins are on M5 at the north edge, ``clk`` at x = 64.476 um and ``pclk`` at
+x = 44.124 um. The two clocks have no phase relation, and the block synchronizes
 everything that crosses between them. In scan shift both run at 100 MHz. The insertion
 delay of each clock is the mean arrival at its registers, from the clock-tree script on
-run 4's parasitics. The skew is the spread from the earliest to the latest register:
+run 6's parasitics. The skew is the spread from the earliest to the latest register:
 
 =====  ======  ============  ============  ============  =========
 Clock  Corner  Mean (ps)     Min (ps)      Max (ps)      Skew (ps)
 =====  ======  ============  ============  ============  =========
-clk    SS      317.9         209.5         335.3         125.8
-clk    TT      241.1         161.7         254.8         93.1
-clk    FF      198.5         135.5         211.1         75.5
-pclk   SS      181.4         174.2         183.0         8.8
-pclk   TT      136.2         130.4         137.7         7.3
-pclk   FF      110.5         105.0         112.3         7.3
+clk    SS      321.2         240.6         343.7         103.1
+clk    TT      241.1         181.1         257.7         76.5
+clk    FF      196.7         148.2         211.0         62.8
+pclk   SS      175.4         170.1         177.3         7.2
+pclk   TT      131.5         127.2         133.5         6.3
+pclk   FF      106.8         102.5         108.9         6.4
 =====  ======  ============  ============  ============  =========
 
 The minimum of ``clk`` is an early branch of six flops on purpose. These
 (``u_read_ctrl.flight_q``) are the enable register of the root clock gate, and they are
-clocked from the gate's own clock net, so they arrive with the gate (209.5 ps at SS).
-Without them the ``clk`` registers span 302.0 to 335.3 ps at SS (33.3 ps). The record "Clock tree
+clocked from the gate's own clock net, so they arrive with the gate (240.6 ps at SS).
+Without them the ``clk`` registers span 307.2 to 343.7 ps at SS (36.5 ps). The record "Clock tree
 branches and the 124 ps of skew" explains the branch. The earliest ``pclk`` sink is the
 lockup latch of scan chain 15.
 
@@ -160,8 +161,8 @@ derates (0.95 early and 1.05 late on cells and nets), so the top must derate the
 abstract as it derates any cell, and a top with derates of its own must apply them to
 the abstract too. The abstract sees one clock pin and cannot give the credit for the
 clock path that a port register shares with the reference register. It is therefore
-pessimistic at the outputs, by up to 27.90 ps at SS, 20.15 ps at TT and 15.48 ps at FF
-in run 4 (record "Hand-off views of the routed block", section "Timing abstracts and
+pessimistic at the outputs, by up to 27.46 ps at SS, 20.16 ps at TT and 21.17 ps at FF
+in run 6 (record "Hand-off views of the routed block", section "Timing abstracts and
 derates").
 
 Resets
@@ -210,21 +211,21 @@ the chip's bump map is sparser over the block, the IR figures below do not hold.
 
 For the current we take the full-load power with the macros' Liberty figures, 72.4 mW
 at the typical corner (23.3 mW of cells and 49.1 mW of macros, page "Power", section
-"Results", run 4). That is 103 mA on each rail at full load, about 6.5 mA per bump, and
+"Results", run 6). That is 103 mA on each rail at full load, about 6.5 mA per bump, and
 129 mA at 1.25 times full load. With the macros at their full-access figures instead, the
-same page gives 64.3 mW, or 92 mA. The sign-off command's figure, 97.3 mW in run 4
-(139 mA), counts each macro twice, as the page explains in "The sign-off figure".
+same page gives 64.3 mW, or 92 mA. The sign-off command's figure, 96.9 mW in run 6
+(138 mA), counts each macro twice, as the page explains in "The sign-off figure".
 
 The block's static drop may take 3% of the supply per rail at 1.25 times full load,
 which is 2.4% at full load, from the bumps to the cell pins. The drop in the chip's grid
-and package above the bumps comes on top of it. Run 4 computed the drop at full load with
-97.3 mW, its own power figure, so the figures below are on the high side for the macros:
+and package above the bumps comes on top of it. Run 6 computed the drop at full load with
+96.9 mW, its own power figure, so the figures below are on the high side for the macros:
 
 =====  ===================  ==========================  ===================  =======
-Rail   Worst drop, run 4    Where                       1.25 x full load     Limit
+Rail   Worst drop, run 6    Where                       1.25 x full load     Limit
 =====  ===================  ==========================  ===================  =======
 VDD    1.47% (10.3 mV)      slot-table bank 0           1.84% (12.9 mV)      2.4%
-VSS    2.09% (14.6 mV)      slot-table bank 1           2.61% (18.3 mV)      2.4%
+VSS    2.08% (14.6 mV)      slot-table bank 1           2.60% (18.2 mV)      2.4%
 =====  ===================  ==========================  ===================  =======
 
 The 1.25 times column scales each drop, since a static drop is linear in current, and
@@ -239,8 +240,10 @@ Thermal monitor keep-out
 
 The chip's process and thermal monitor goes in a 24 x 24 um keep-out from (102.84,
 160.80) to (126.84, 184.80) um, centred a third of the core width in from the east edge
-and at mid-height. It holds no cells, no routing on M1 to M7 and no vias from V1 to V8.
-The block's M8 and M9 straps pass over it without vias. In the LEF the keep-out is an
+and at mid-height. The block keeps a slightly larger box clear, (102.60, 160.74) to
+(127.11, 185.25) um, widened to the gcell lines of its global route (0.57 um from the
+origin): it holds no cells, no routing on M1 to M7 and no vias from V1 to V8.
+The block's M8 and M9 straps pass over it without vias. In the LEF that larger box is an
 opening in the M1 to M7 obstructions. As these obstructions surround it, the monitor
 can be reached only from above, between the M8 and M9 straps. If no monitor is
 placed, the top's router may also use M1 to M7 in the opening.
@@ -266,7 +269,7 @@ an inverted output, so a bit leaves chain k exactly its length in edges after it
 entered, inverted when the length is odd (chains 12 to 15). ``scan_out[k]`` is the last
 flop of chain k gated by ``test_mode``, so it stays low in functional operation, where
 ``scan_en`` and ``test_mode`` must both be low. The shift-mode budgets are in the table
-of port budgets. Run 4 passed the shift mode with +2.98 ns of setup slack at SS.
+of port budgets. Run 6 passed the shift mode with +3.47 ns of setup slack at SS.
 
 Memory BIST
 -----------
@@ -299,7 +302,7 @@ Not checked
   doubled derate, and every power and IR figure that includes them is an estimate.
 - LVS treats the macros as black boxes with their LEF pins. The kit has no LVS deck, so
   the GDS's metal and vias were traced to the cells' pins and no device was extracted.
-- The DRC deck ran on 126 of the die's 630 windows in run 4, and 127,121 markers in 16
+- The DRC deck ran on 126 of the die's 630 windows in run 6, and 127,735 markers in 15
   rules that stock blocks break too were not judged.
 - One set of RC rules serves the slow and the fast corner, so the three SPEF files hold
   the same extraction. The hand-off SPEF was not compared with sign-off's.
@@ -309,9 +312,9 @@ Not checked
   70.00 ps optimistic at ``apb_prdata[13]`` at SS because the arcs carry no derate. The
   SDC at the pins now keeps the derates. The shift abstracts and the reset pins were not
   compared with flat timing (record "Hand-off views of the routed block").
-- The views of the final layout were read back once in run 4 (``make handoff-check``):
-  the LEF against the GDS, both netlists against the database, and the func abstracts
-  against flat timing at every port, within 0.73 ps optimistic and 2.05 ps pessimistic
+- The views of the final layout were read back in run 6 (``make handoff-check``): the
+  LEF against the GDS, both netlists against the database, and the func abstracts
+  against flat timing at every port, within 2.02 ps optimistic and 1.90 ps pessimistic
   once the clock credit is taken off.
 - The power figures come from gate-level runs without cell delays, so glitch power is
   left out.

@@ -40,11 +40,13 @@ have activity from the run. Nothing falls back to wire-load or default activity.
 Results
 -------
 
-Source: run 4, the ``make signoff`` of release 1.0 on a clean clone of commit 5b9e73b,
+Source: run 6, the ``make signoff`` of release 1.1 on a clean clone of commit 795ec15,
 with ``build/flow/final.v``, the extraction ``build/flow/final.spef`` and the activity of
-the three gate-level runs on that netlist. Every one of the 73,880 driven nets with a
-load carries extracted wires, and every pin has activity from its run. Another 1,291
-outputs drive nothing and have no wire (unused carry outputs and a few buffers).
+the three gate-level runs on that netlist. Every one of the 74,668 driven nets with a
+load carries extracted wires, and every pin has activity from its run. Another 1,271
+outputs drive nothing and have no wire (unused carry outputs and a few buffers). Run 4,
+on the layout of release 1.0, gave 23.288 mW at full load, 11.01% at idle and 40.02% for
+two ports.
 
 Cell power in mW:
 
@@ -52,13 +54,13 @@ Cell power in mW:
 Workload     Window  Clock tree  Registers  Combinational  Leakage  Cells   Of full    Limit
              (ns)                                                           load
 ===========  ======  ==========  =========  =============  =======  ======  =========  =====
-workload     819     4.381       8.355      10.435         0.117    23.288  100%
-two_port     819     3.064       2.948      3.181          0.127    9.320   40.02%     45%
-idle         2,047   2.184       0.169      0.080          0.131    2.565   11.01%     15%
+workload     819     4.098       8.298      10.835         0.116    23.347  100%
+two_port     819     2.744       2.953      3.332          0.127    9.156   39.22%     45%
+idle         2,047   1.909       0.166      0.078          0.130    2.285   9.79%      15%
 ===========  ======  ==========  =========  =============  =======  ======  =========  =====
 
-Both ratios pass, by 4.0 and 5.0 points. At idle the clock tree takes 2.18 of the
-2.57 mW, because the trunk and its wires toggle at the full rate while the gates are
+Both ratios pass, by 5.2 and 5.8 points. At idle the clock tree takes 1.91 of the
+2.29 mW, because the trunk and its wires toggle at the full rate while the gates are
 closed.
 
 Macro power in mW, from Liberty and at the specification's full-access figures (six
@@ -79,7 +81,7 @@ views the timer gives the macros' read-data outputs no switching power. The full
 figures count every macro busy in every cycle, which is high at full load and far too
 high at idle, where no macro is enabled. At full load the switch draws 64.3 mW with the
 full-access figures (23.3 mW of cells and 41.0 mW of macros) or 72.4 mW with the Liberty
-figures.
+figures (run 6).
 
 The SRAM figures rest on typical-only SRAM views (the fakeram Liberty files of the
 platform), which are not characterized from a circuit, so every macro figure on this page
@@ -104,11 +106,11 @@ idle         2.396        2.741           13.61%, 11.63%
 The sign-off figure
 -------------------
 
-The sign-off command reports 97.3 mW in run 4 (and in run 2), 90.9 mW of it for the
-macros. It is a different figure from those above:
+The sign-off command reports 96.9 mW in run 6 (97.3 mW in runs 2 and 4), 90.7 mW of it
+for the macros. It is a different figure from those above:
 
 ===================  =================================  ===================================
-Item                 Sign-off, run 4                    This page
+Item                 Sign-off, run 6                    This page
 ===================  =================================  ===================================
 Corner               typical                            typical
 Wires                its own extraction of the final    the router-side extraction of the
@@ -116,10 +118,10 @@ Wires                its own extraction of the final    the router-side extracti
 Activity             the whole ``workload`` run, 0 to   the full-load window of
                      25,818 ns, reset and table         ``workload`` (819 ns), and the
                      loading included                   windows of ``two_port`` and ``idle``
-Cells                6.36 mW                            23.29 mW
-Macros               49.92 mW of Liberty plus 41.0 mW   49.09 mW of Liberty or 41.0 mW at
+Cells                6.21 mW                            23.35 mW
+Macros               49.71 mW of Liberty plus 41.0 mW   49.09 mW of Liberty or 41.0 mW at
                      at full access                     full access, never both
-Total                97.3 mW                            72.4 or 64.3 mW
+Total                96.9 mW                            72.4 or 64.3 mW
 ===================  =================================  ===================================
 
 Sign-off adds the ``macro_mw`` of its configuration (``signoff/xsw.limits.toml``, the same
