@@ -29,10 +29,15 @@ second_signoff_run2,signoff func,40.4,0,8.2,,0,31074,RTL c8af0b1 flow 9eb8918 be
 second_signoff_run2,signoff shift,3099.3,,8.2,,0,31074,RTL c8af0b1 flow 9eb8918 bench f6a9b06 (SIGNOFF PASS)
 gr_trial_banks_west,global_route,83.0,0,10.0,1,,,freeze netlist; banks at the west end of the middle band (record Global-route overflow)
 gr_trial_m6_10p8,global_route,21.1,0,10.0,8,,,freeze netlist; M6 straps every 10.8 um
-gr_flow_c55fc91,global_route,14.8,0,10.0,4,,31062,RTL d6ccb94 flow c55fc91 (banks west, sideband strips, M6 every 10.8 um)
+gr_flow_c55fc91,global_route,14.8,0,10.0,4,,31062,RTL d6ccb94 flow c55fc91 (banks west; sideband strips; M6 every 10.8 um)
 route_c55fc91,eco,15.1,0,9.2,4,0,31064,RTL d6ccb94 flow c55fc91; router-side extraction
 third_signoff_run3,signoff func,25.3,0,8.7,4,0,31064,RTL d6ccb94 flow c55fc91 (stopped after ir failed: VSS 3.17% at the slot-table banks)
 grid_fill_0412136,eco,34.2,0,8.6,12,0,31081,flow 0412136 (M6 every 5.4 um in the banks' rows); sign-off ir alone: VSS 2.09%
 third_signoff_run4,signoff func,41.8,0,8.3,12,0,31081,make signoff on a clean clone of 5b9e73b (SIGNOFF PASS; congestion-map fails)
 third_signoff_run4,signoff shift,2976.8,,7.3,12,0,31081,make signoff on a clean clone of 5b9e73b (SIGNOFF PASS)
 third_signoff_run5,signoff release,41.8,0,7.3,12,0,31081,make release on run 4's layout at 8af9121 (SIGNOFF PASS with the release bars)
+gr_trial_6197f7c,global_route,66.1,0,10.0,0,,31105,flow 6197f7c built in the work tree (north macros R0 and MY; port 3 read loads in the pocket; keep-out to the gcell lines with a soft ring; M6 reserve 0.10)
+gr_probe_6197f7c_m6_015,global_route,65.6,0,,10,,,flow 6197f7c with M6 reserve 0.15 (margin probe; 12 edges after the first route)
+fourth_signoff_run6,signoff func,87.2,0,8.9,0,0,31117,make signoff on a clean clone of 795ec15 (SIGNOFF PASS; every script passed)
+fourth_signoff_run6,signoff shift,3471.7,,8.9,0,0,31117,make signoff on a clean clone of 795ec15 (SIGNOFF PASS)
+fourth_signoff_run7,signoff release,87.2,0,8.9,0,0,31117,make release on run 6's layout at b9f5fb5 (SIGNOFF PASS with the release bars)
