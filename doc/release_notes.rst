@@ -1,5 +1,58 @@
-Manosque-XSW release 1.0
-========================
+Manosque-XSW releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 hands the same RTL, constraints, grid and views as release 1.0 on a new
+layout, which ends global route with no gcell edge over capacity. The views were built
+from the layout inputs of commit 6197f7c, by ``make signoff`` on a clean clone of commit
+795ec15 (run 6), and ``make release`` passed the release bars on that layout (run 7). The
+release itself is the commit that contains this note.
+
+What changed against release 1.0:
+
+- The north macros are turned R0 and MY, as in the south group: their read-data pins
+  stand at the bottom of the pin edge, beside the sidebands and the switching core.
+- The signal pins keep their edges, layers and bands, but the pin placer put most of
+  them elsewhere along the edge: 3,285 of the 3,324 moved, by 6.5 um at the median and
+  53 um at most, against the LEF of release 1.0. A top must take the new LEF.
+- The keep-out that the block keeps clear is widened to (102.60, 160.74) to (127.11,
+  185.25) um, over the 24 x 24 um area of the thermal monitor, and the LEF opening
+  follows it.
+- Global route has no edge over capacity, so ``make signoff`` ends with status 0.
+
+========================================  ===================  ==================================
+Figure                                    Limit                Run 6
+========================================  ===================  ==================================
+Sign-off verdict                          SIGNOFF PASS         SIGNOFF PASS, 28 checks passed
+Release bars (run 7)                      pass                 pass (run 7)
+Setup slack, func (SS, TT, FF)            >= 0                 +87.2, +231.3, +291.8 ps
+Hold slack, func (SS, TT, FF)             >= 0                 +28.8, +15.8, +8.9 ps
+Setup slack, shift at SS                  >= 0 at 10 ns        +3.47 ns
+clk insertion delay, mean (SS, TT, FF)                         321.2, 241.1, 196.7 ps
+clk register skew (SS, TT, FF)                                 103.1, 76.5, 62.8 ps
+pclk insertion delay, mean (SS, TT, FF)                        175.4, 131.5, 106.8 ps
+Static IR drop at full load               at most 2.4%         VSS 2.08%, VDD 1.47%
+Cell power at TT, full load                                    23.347 mW (estimate)
+Idle and two-port cell power              15%, 45%             9.79%, 39.22% of full load
+Die                                       at most 59,720 um2   172.8 x 345.6 um, 59,719.7 um2
+Synthesized and routed cells              about 50,000         51,163 and 70,202
+Router and DRC markers                    none                 none
+LVS                                       pass                 pass (7 of 7, macros as black
+                                                               boxes)
+Bench, port throughput                    100.000 Gb/s         100.000 Gb/s
+Global route overflow                     none                 none
+========================================  ===================  ==================================
+
+The known weaknesses of release 1.0 below stand, with these changes: the global-route
+overflow is gone, though with a small margin (record "Global-route overflow at the macro
+edges"); the routed layout has 70,202 standard cells; the abstracts are pessimistic at
+the outputs by up to 27.46 ps at SS, 20.16 ps at TT and 21.17 ps at FF (run 6); and the
+macro clock pins spread over 117 ps at SS (record "Fourth sign-off").
+
+Release 1.0
+-----------
 
 Release 1.0 hands ``xsw``, the six-port 66b block switch of the 600G transport chip, to
 chip integration. The block is one flat ASAP7 layout with 14 SRAM macros, clocked by
@@ -11,7 +64,7 @@ clean clone of commit 5b9e73b (run 4). The release itself is the commit that con
 this note.
 
 Views
------
+~~~~~
 
 ===========================================  ===========================================================
 View                                         Contents
@@ -35,7 +88,7 @@ The LEF and the three func Liberty files are also committed as ``views/xsw.lef``
 describes how each view is written and read back.
 
 Main figures
-------------
+~~~~~~~~~~~~
 
 Run 4 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 5b9e73b, and
 run 5 is ``make release`` on the layout that run 4 built. The clock figures come from
@@ -66,7 +119,7 @@ Global route overflow                     none                 12 gcell edges (o
 ========================================  ===================  ==================================
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - Global routing ends with 12 gcell edges one track over the adjusted capacity, all
   with free tracks, and detailed routing ends without a violation. They lie at the pin
