@@ -235,9 +235,12 @@ zero).
    * - 0x014
      - ``PERR_INJECT``
      - RW
-     - 5:0 parity-error injection. Bit N set makes the next beat written to
-       buffer N be stored with the parity bit of payload lane 0 inverted. The
-       bit clears itself at that write.
+     - 5:0 payload parity injection. Bit N set makes the next beat stored
+       in buffer N be stored with the parity bit of payload lane 0 inverted.
+       13:8 sideband parity injection (from release 1.2). Bit 8+N set makes
+       the next beat stored in buffer N be stored with its sideband parity
+       bit inverted, the bit over its sync-header bits and time stamp. Each
+       bit clears itself when that beat is stored. See Parity.
    * - 0x018
      - ``DROP_STATUS``
      - W1C
@@ -454,6 +457,30 @@ each parity bit makes the number of ones in its lane and itself odd. So an
 all-zero word fails the check. The check is made when the beat leaves the
 buffer.
 
+``PERR_INJECT`` lets software make that check fail on a chosen beat, so that
+the error path can be shown to work in the system. Bit N inverts the parity
+bit of payload lane 0, and bit 8+N the sideband parity bit, of the next beat
+stored in buffer N. For example, writing 0x104 marks the next beat stored in
+buffer 2 with a sideband parity error and the next beat stored in buffer 0
+with a lane 0 error. The two kinds follow the same rules:
+
+- The bits reset to zero with the core and read back as written.
+- A bit is used up only by a beat that is stored. A beat that is dropped
+  (bad destination, disabled queue, full region, full staging FIFO), or that
+  is discarded from the staging FIFO because its queue was emptied, leaves
+  the bit set for the next beat that is stored. Memory BIST neither uses nor
+  clears the bits. A core reset clears them.
+- An APB write wins over the self-clear in the same cycle. The beat stored at
+  the edge that executes the write takes the bits as they were before the
+  write, and the written value applies from the next stored beat on.
+- The marked beat fails its check when it is read. It sets ``PERR_STATUS``
+  bit N, counts once in ``PERR_CNT[N]``, leaves as four error blocks, and is
+  not judged by any monitor. A beat with both injections fails the same way:
+  one parity error, counted once.
+
+Bits 13:8 exist from release 1.2. In earlier releases they read zero and
+ignore writes.
+
 Memory BIST
 -----------
 
@@ -498,7 +525,7 @@ Register details
   bits, and it counts once.
 - In the W1C status registers a new event wins over a clearing write in the
   same cycle. In ``PERR_INJECT`` an APB write wins over the self-clear in the
-  same cycle, and only a beat that is stored uses up the bit.
+  same cycle, and only a beat that is stored uses up a bit (see Parity).
 - ``DROP_CNT`` counts at edge t+2 of the dropped beat and ``PERR_CNT`` at T5.
 - With every port disabled the table is not read and every ``egrN_valid``
   stays low, but ``egr_sof`` still pulses while the table is valid.
@@ -551,6 +578,17 @@ Outcomes of requests that meet
        the port.
    * - Parity injection and a parity error in the same cycle
      - Independent. The injected beat fails its check when it is read.
+   * - Payload and sideband injection on the same beat
+     - One parity error: ``PERR_STATUS`` bit N is set, ``PERR_CNT[N]`` counts
+       one, and the beat leaves as four error blocks.
+   * - A ``PERR_INJECT`` write in the cycle that a beat is stored in buffer N
+     - The write wins over the self-clear. That beat is stored with the old
+       bits, and the written bits wait for the next stored beat.
+   * - Injection pending while beats of port N are dropped, or discarded
+       from the staging FIFO
+     - The bit stays set, and the next beat stored in buffer N takes it.
+   * - Injection pending when memory BIST runs, or at a core reset
+     - BIST leaves the bit set and passes. A core reset clears it.
 
 Traffic rules
 -------------
