@@ -15,8 +15,9 @@ THREADS="${SIM_THREADS:-4}"
 SIM="poppy sim --threads $THREADS --build-threads $THREADS"
 CELLS="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 
+DESIGN_FILE="${DESIGN:-design.json}"
 json() {
-  python3 -c "import json; d = json.load(open('design.json')); print(' '.join($1))"
+  python3 -c "import json; d = json.load(open('$DESIGN_FILE')); print(' '.join($1))"
 }
 RTL_FILES=$(json "d['files']")
 BENCH_FILES=$(json "d['bench']['files']")
