@@ -6,11 +6,17 @@ import os
 import re
 import sys
 
-import matplotlib
+from congestion_count import read_overflow
+
+try:
+    import matplotlib
+    import numpy as np
+except ImportError as error:
+    print(f"CONGESTION MAP FAIL: the drawing needs matplotlib and numpy for Python 3 ({error})")
+    sys.exit(1)
 
 matplotlib.use("Agg")
 import matplotlib.pyplot as plt  # noqa: E402
-import numpy as np  # noqa: E402
 from matplotlib.patches import Rectangle  # noqa: E402
 
 BIN_UM = 2.0
@@ -76,29 +82,6 @@ def read_def(path, sizes):
                 x0, y0, x1, y1 = (int(value) / dbu for value in found.groups())
                 blockages.append((x0, y0, x1 - x0, y1 - y0, "SOFT" in entry))
     return die, cells, macros, blockages
-
-
-def read_overflow(path):
-    edges = []
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        fail(f"{path}: {error.strerror}")
-    if not any(line.strip() for line in lines):
-        fail(f"{path}: empty report")
-    # The layout's global-route stage writes this one line when the router wrote no report
-    if [line.strip() for line in lines] == ["no violation: the router wrote no congestion report"]:
-        return edges
-    for number, line in enumerate(lines, 1):
-        line = line.strip()
-        if line.startswith("bbox"):
-            found = re.match(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
-            if not found:
-                fail(f"{path}:{number}: unreadable box: {line}")
-            edges.append(tuple(float(value) for value in found.groups()))
-        elif line and not line.startswith(("violation type", "srcs:", "comment:")):
-            fail(f"{path}:{number}: unexpected line: {line}")
-    return edges
 
 
 def main():
