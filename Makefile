@@ -31,7 +31,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := constraints/func.sdc
 
-.PHONY: all prerequisites congestion-count eco1 eco1-src eco1-synth eco1-layout eco1-handoff eco1-views eco1-checks \
+.PHONY: all prerequisites congestion-count eco1-ci-function eco1 eco1-src eco1-synth eco1-layout eco1-handoff eco1-views eco1-checks \
     ci measure gated-flops vt-share macro-idle power-ratios power-sources synth synth-units floorplan place cts global-route route gds picture ci-flow ci-function equivalence early \
     floorplan-check scan-shift reset-x gate-timing clock-tree congestion-map ir-map signoff release ir congestion handoff handoff-check views clean FORCE
 .SECONDARY:
@@ -375,12 +375,18 @@ ECO1_DESIGN := $(ECO1)/design.json
 ECO1_FLOW := $(ECO1)/flow
 ECO1_CONFIG := signoff/xsw_eco1.toml
 ECO1_SOURCES := design.json $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
-ECO1_INPUTS := $(filter-out ':(exclude)flow/eco1.tcl',$(LAYOUT_INPUTS)) eco/eco1
+# The ECO layout's inputs are release 1.1's and the ECO script. The patch is not one of them:
+# it changes the copy's RTL and bench, and the equivalence proofs tie the two together.
+ECO1_INPUTS := $(filter-out ':(exclude)flow/eco1.tcl',$(LAYOUT_INPUTS))
 ECO1_COMMIT := $(shell git log -1 --format=%h -- $(ECO1_INPUTS))$(if $(shell git status --porcelain -- $(ECO1_INPUTS)),+)
 ECO1_MAKE = $(MAKE) BUILD=$(ECO1) ECO1=$(ECO1) START_FLOW=$(START_FLOW) DESIGN=$(ECO1_DESIGN) \
     SIGNOFF_CONFIG=$(ECO1_CONFIG) SIGNOFF_RUN_DIR=$(BUILD)/signoff/xsw_eco1 LAYOUT_COMMIT="$(ECO1_COMMIT)"
 
 eco1-src: $(ECO1_DESIGN)
+
+# CI's function groups, but coverage, for the ECO configuration on the patched copy
+eco1-ci-function: $(ECO1_DESIGN)
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci_eco1_function
 
 $(ECO1)/stamps/src.sha: $(ECO1_PATCH) $(ECO1_SOURCES) scripts/eco_design.py FORCE
 	$(content_stamp)

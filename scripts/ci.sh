@@ -7,12 +7,11 @@ passed=0
 failed=0
 failures=""
 
-step() {
+count() {
   local name="$1"
-  shift
-  echo "=== $name: $*"
-  local start=$SECONDS
-  if "$@"; then
+  local status="$2"
+  local start="$3"
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "=== $name passed in $((SECONDS - start)) s"
   else
@@ -22,34 +21,47 @@ step() {
   fi
 }
 
-# The function step (bench, coverage, mutants) needs only the sources, so it runs beside the
-# layout steps, with its output held until they end
-mkdir -p build
-function_log=build/ci_function.log
-function_start=$SECONDS
-make ci-function > "$function_log" 2>&1 &
-function_pid=$!
+step() {
+  local name="$1"
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  local status=0
+  "$@" || status=1
+  count "$name" "$status" "$start"
+}
 
+# A step that runs beside the others, with its output held until it is collected
+declare -A background_pid background_start
+background() {
+  local name="$1"
+  shift
+  background_start[$name]=$SECONDS
+  "$@" > "build/ci_$name.log" 2>&1 &
+  background_pid[$name]=$!
+}
+
+collect() {
+  local name="$1"
+  local status=0
+  echo "=== $name: (beside the other steps)"
+  wait "${background_pid[$name]}" || status=1
+  cat "build/ci_$name.log"
+  count "$name" "$status" "${background_start[$name]}"
+}
+
+# The function steps (bench, coverage, mutants) need only the sources, so they run beside the
+# layout steps: release 1.1's from the start, and the ECO copy's once the layout's eight
+# threads are through synthesis and placement
+mkdir -p build
+background function make ci-function
 step flow make ci-flow
+background eco1-function make eco1-ci-function
 step equivalence make equivalence
 step early make early
 step floorplan-check make floorplan-check
-
-echo "=== function: make ci-function"
-if wait "$function_pid"; then
-  function_status=0
-else
-  function_status=1
-fi
-cat "$function_log"
-if [ "$function_status" -eq 0 ]; then
-  passed=$((passed + 1))
-  echo "=== function passed in $((SECONDS - function_start)) s"
-else
-  failed=$((failed + 1))
-  failures="$failures function"
-  echo "=== function FAILED in $((SECONDS - function_start)) s"
-fi
+collect function
+collect eco1-function
 
 echo "failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
