@@ -1,0 +1,20 @@
+deliberate test bug: the sideband bit clears at every FIFO pop, a discarded beat included.
+It must make +test=parity_inject fail.
+
+--- a/build/eco1/src/rtl/xsw_buffer.sv
++++ b/build/eco1/src/rtl/xsw_buffer.sv
+@@ -194,9 +194,11 @@
+     end else if (inject_write) begin
+       inject <= inject_value;
+       sideband_inject <= sideband_inject_value;
+-    end else if (write_store) begin
+-      inject <= 1'b0;
+-      sideband_inject <= 1'b0;
++    end else begin
++      if (write_store)
++        inject <= 1'b0;
++      if (write_turn)
++        sideband_inject <= 1'b0;
+     end
+   end
+ 
