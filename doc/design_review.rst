@@ -317,6 +317,84 @@ fixed in the RTL.
        the access phase in every run), which fails at ten of its 90 steps on
        the old bridge; the bridge's unit test (180 releases in 500 ps steps)
 
+Review of ECO 1
+---------------
+
+ECO 1 adds sideband parity injection (``PERR_INJECT`` bits 13:8, from release
+1.2) as a patch on release 1.1 and a script on its routed database. The cases
+below were found by working the change through the interface and the ECO
+script, and two of them by the equivalence tool on the first ECO netlist. The
+runs named here are those of the patched copy's bench, in which
+``+test=parity_inject`` replaces ``+test=parity`` and keeps its sequence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1-1
+     - Serious
+     - A beat of a queue that was emptied while it was staged takes its write
+       edge but is not stored. A bit that cleared at every write edge, as the
+       staging FIFO's pop does, is used up by that beat, and no beat ever
+       fails: software would take the check for broken.
+     - The bit clears at a stored beat only, on the same store enable as bits
+       5:0, and the interface says so.
+     - ``+test=parity_inject`` (four beats discarded and one dropped for a
+       full FIFO, then the next stored beat takes the bit); faults 05, 06 and
+       12 of ``signoff/xsw_eco1.toml``
+   * - E1-2
+     - Serious
+     - The ECO can only invert bit 33 at the sideband memory's pin, which lies
+       after the BIST multiplexer. With a bit pending when BIST starts, BIST
+       writes its background with bit 33 inverted, and that port's sideband
+       memory fails.
+     - The inversion at the pin is gated by the BIST busy flag, as the RTL's
+       inversion stands before the multiplexer.
+     - ``+test=parity_inject`` (bit of buffer 4 pending across BIST, which
+       passes); the equivalence proof of ``make eco1``; sign-off ``equiv``
+       and ``rtl``
+   * - E1-3
+     - Serious
+     - The first ECO netlist ORed the read-back into the D input of
+       ``u_regs.ack_rdata[13:8]``, behind the register's synchronous reset.
+       At the first edge of a core reset, with a read of ``PERR_INJECT`` in
+       flight and a bit set, the register loaded a one where the RTL loads
+       zero. The equivalence tool left these six points undecided.
+     - The read-back term also takes the core reset, rebuilt from the reset
+       synchronizer's second stage and, in test mode, the pin.
+     - ``make eco1``: the ECO netlist proved equal to the patched RTL
+   * - E1-4
+     - Minor
+     - A write of ``PERR_INJECT`` at the edge that stores a beat. A next state
+       written with the self-clear first loses the write, and the next beat
+       goes unmarked.
+     - The new register takes the payload register's own next-state gates,
+       with its data bit and its own value in place of theirs, so the write
+       wins for both kinds.
+     - ``+test=parity_inject`` (16 writes at varying phases under 100G
+       traffic, each of which must mark exactly one beat); fault 04
+   * - E1-5
+     - Minor
+     - A beat with both injections. Inverting the sideband bit on bit 25, the
+       lane 0 parity bit, cancels the payload injection, and the beat leaves
+       clean.
+     - Bit 33 is inverted. The lane and header checks are ORed into one
+       parity error, which counts once.
+     - ``+test=parity_inject`` (0x404 on one beat: one error beat,
+       ``PERR_CNT[2]`` = 1); fault 02
+   * - E1-6
+     - Minor
+     - The new branch from the BIST busy flag to bit 33 of the sideband
+       memory has none of the old write data's delay cells. On the ECO's first
+       route it missed the memory's 50 ps hold by 16 ps at FF at port 0.
+     - One delay cell in each port's new branch.
+     - Sign-off ``slack`` (hold at FF) on the ECO layout
+
 Weaknesses left open
 --------------------
 
@@ -344,3 +422,17 @@ Weaknesses left open
        answer.
      - No test at the ports can see it. The design is not changed for it
        (testbench README, "Not checked").
+   * - W-2
+     - Minor
+     - An ECO 1 inversion of bit 32 (lane 7's parity bit) in place of bit 33
+       cannot be told from the right one at the pins: either gives one parity
+       error on the marked beat.
+     - Which bit is inverted is fixed by the equivalence proofs of the ECO
+       netlist, not by the bench.
+     - ``make eco1`` and sign-off ``equiv``; no bench run
+   * - W-3
+     - Minor
+     - A beat marked by ``PERR_INJECT``, stored and then emptied before it is
+       read is not run.
+     - The interface states the outcome (the bit is used up, no error).
+     - Not tested

@@ -477,6 +477,9 @@ with a lane 0 error. The two kinds follow the same rules:
   bit N, counts once in ``PERR_CNT[N]``, leaves as four error blocks, and is
   not judged by any monitor. A beat with both injections fails the same way:
   one parity error, counted once.
+- A marked beat that is stored and then emptied before it is read (its queue
+  disabled or its region written, or a BIST start) has used up the bit and
+  gives no error.
 
 Bits 13:8 exist from release 1.2. In earlier releases they read zero and
 ignore writes.
