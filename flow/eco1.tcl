@@ -107,6 +107,19 @@ proc gate {master name args} {
     return $output
 }
 
+# A buffer or inverter that takes a start net into the new logic. It stands beside the net's
+# driver, so that the start net gains one pin and no wire: the first ECO netlist hung its
+# long wires on the reset synchronizer's x1 output and cost every core reset path 60 ps.
+set taps [dict create]
+proc tap {master name net} {
+    global taps
+    set driver [driver_of $net]
+    if {$driver eq ""} { error "ECO: net [$net getName] has no driver to tap" }
+    set output [gate $master $name A $net]
+    dict set taps $name [$driver getInst]
+    return $output
+}
+
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getNet] }
@@ -186,18 +199,22 @@ set stale_n [gate NAND3x1_ASAP7_75t_$lib eco1_stale_a A $idle B [gate NOR2x1_ASA
     A [qn $settle] B [qn $request_sync]] C [qn $armed]]
 
 # The core reset of u_regs: the synchronizer's second stage, or the pin in test mode
-set test_mode [port_net test_mode]
-set running [gate AO22x1_ASAP7_75t_$lib eco1_core_running A1 $test_mode A2 [port_net rst_n] \
+set test_mode [tap BUFx2_ASAP7_75t_$lib eco1_test_mode [port_net test_mode]]
+set running [gate AO22x1_ASAP7_75t_$lib eco1_core_running A1 $test_mode \
+    A2 [tap BUFx2_ASAP7_75t_$lib eco1_reset_pin [port_net rst_n]] \
     B1 [gate INVx1_ASAP7_75t_$lib eco1_test_mode_n A $test_mode] \
-    B2 [gate INVx1_ASAP7_75t_$lib eco1_core_reset_q A [qn $core_reset]]]
+    B2 [tap INVx1_ASAP7_75t_$lib eco1_core_reset_q [qn $core_reset]]]
 
 set plain_read [gate AND5x1_ASAP7_75t_$lib eco1_plain_read A $stale_n B [qn $request_write] \
     C [qn $reject] D [gate INVx1_ASAP7_75t_$lib eco1_table_wait_n A $table_wait] E $running]
 set select_n [gate NAND2x1_ASAP7_75t_$lib eco1_select_n A $is_inject B $plain_read]
 
+# The BIST busy flag, which selects the memories' BIST inputs, gains one pin for the six ports
+set not_busy [tap BUFx4_ASAP7_75t_$lib eco1_not_busy [qn $busy]]
+
 # One port
 proc port_eco {port} {
-    global busy select_n
+    global not_busy select_n
 
     set inject [find_register "g_port\[$port\].u_buffer.inject"]
     set flop_master [[$inject getMaster] getName]
@@ -271,14 +288,11 @@ proc port_eco {port} {
                 }
                 puts "ECO: port $port leaf [$net getName] is the register's value, $inversions inversions"
             } elseif {$source eq $data_bit} {
-                if {$even} {
-                    dict set leaf_map [$net getName] [qn $new_data_bit]
-                } else {
-                    if {$new_data_n eq ""} {
-                        set new_data_n [gate INVx2_ASAP7_75t_L eco1_wdata_$port A [qn $new_data_bit]]
-                    }
-                    dict set leaf_map [$net getName] $new_data_n
+                if {$new_data_n eq ""} {
+                    set new_data_n [tap [expr {$even ? "BUFx2_ASAP7_75t_L" : "INVx2_ASAP7_75t_L"}] \
+                        eco1_wdata_$port [qn $new_data_bit]]
                 }
+                dict set leaf_map [$net getName] $new_data_n
                 puts "ECO: port $port leaf [$net getName] is write data bit $port, $inversions inversions"
             }
         }
@@ -333,7 +347,7 @@ proc port_eco {port} {
     # the new branch through one delay cell of its own. Without it the first route of this
     # change missed the memory's 50 ps hold at FF by 16 ps at port 0 and kept 6 ps at port 1.
     set memory [find_register "g_port\[$port\].u_buffer.u_sideband.u_ram"]
-    set invert [gate AND2x2_ASAP7_75t_L eco1_sideband_invert_$port A $flop_q B [qn $busy]]
+    set invert [gate AND2x2_ASAP7_75t_L eco1_sideband_invert_$port A $flop_q B $not_busy]
     set invert_late [gate HB4xp67_ASAP7_75t_L eco1_sideband_hold_$port A $invert]
     set old_data [pin_net $memory {wd_in[33]}]
     set new_data [gate XOR2x2_ASAP7_75t_L eco1_sideband_data_$port A $old_data B $invert_late]
@@ -420,8 +434,14 @@ proc neighbour_mean {inst} {
     }
     return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
+foreach inst $new_cells {
+    if {[dict exists $taps [$inst getName]]} {
+        $inst setLocation {*}[[dict get $taps [$inst getName]] getLocation]
+    }
+}
 for {set round 0} {$round < 20} {incr round} {
     foreach inst $new_cells {
+        if {[dict exists $taps [$inst getName]]} continue
         $inst setLocation {*}[neighbour_mean $inst]
     }
 }

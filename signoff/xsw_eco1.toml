@@ -20,22 +20,23 @@ reason = "the six new registers are sinks of the clock nets of the payload injec
 
 # Targets of the ECO
 # Our estimate of the cells: each of the six ports takes the new register, the two gates of its
-# next state copied from the payload injection register, an inverter for its write data bit,
-# an inverter for its own value, an AND, a delay cell and an XOR in the sideband write data,
-# and a NOR and an OR in the read-back, 10 cells. The PERR_INJECT read select takes 15 gates,
-# and hold or slew repair at most one cell a port: 6 x 10 + 15 + 6 = 81 cells.
-# Nets: every new cell drives a new net (81), and each port changes about eight nets of the
+# next state copied from the payload injection register, a buffer or inverter that taps its
+# write data bit, an inverter for its own value, an AND, a delay cell and an XOR in the
+# sideband write data, and a NOR and an OR in the read-back, 10 cells. The PERR_INJECT read
+# select takes 17 gates (three of them taps), the BIST busy flag one tap, and hold or slew
+# repair at most one cell a port: 6 x 10 + 17 + 1 + 6 = 84 cells.
+# Nets: every new cell drives a new net (84), and each port changes about eight nets of the
 # start (clock leaf, scan enable, scan link in and out, write data bit, the two leaves of the
 # copied next state, the memory's bit 33 and the response bit's D), which is 48, with the 19
 # register outputs of the read select, the BIST busy flag and two input ports:
-# 81 + 48 + 22 = 151 nets.
+# 84 + 48 + 22 = 154 nets.
 [[goal]]
 figure = "cells_added"
-max = 162
+max = 168
 
 [[goal]]
 figure = "nets_rerouted"
-max = 302
+max = 308
 
 [[goal]]
 figure = "cells_moved"
