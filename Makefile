@@ -311,7 +311,9 @@ $(HANDOFF_DIR)/views.done: $(FLOW_DIR)/final.odb flow/handoff_views.tcl $(FLOW_C
 $(HANDOFF_DIR)/xsw.raw.lef $(HANDOFF_DIR)/xsw.v $(HANDOFF_DIR)/xsw_pg.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/xsw_$(corner).spef): $(HANDOFF_DIR)/views.done
 
-$(HANDOFF_DIR)/xsw.lef: $(HANDOFF_DIR)/xsw.raw.lef flow/handoff_header.py
+# views.done is named too: the raw files have no recipe of their own, so make keeps their
+# old dates after views.done reruns, and a rebuilt layout would leave the old LEF in place
+$(HANDOFF_DIR)/xsw.lef: $(HANDOFF_DIR)/xsw.raw.lef $(HANDOFF_DIR)/views.done flow/handoff_header.py
 	python3 flow/handoff_header.py lef $< $@ --title "xsw abstract" \
 	    --generator flow/handoff_views.tcl --commit "$(LAYOUT_COMMIT)"
 
