@@ -47,51 +47,51 @@ max = 0
 
 [[fault]]
 patch = "eco/eco1/faults/01_sideband_not_inverted.patch"
-fails = "bench:test=parity_inject"
+fails = "bench:run/test=parity_inject"
 
 [[fault]]
 patch = "eco/eco1/faults/02_sideband_wrong_bit.patch"
-fails = "bench:test=parity_inject"
+fails = "bench:run/test=parity_inject"
 
 [[fault]]
 patch = "eco/eco1/faults/03_sideband_no_self_clear.patch"
-fails = "bench:test=parity_inject"
+fails = "bench:run/test=parity_inject"
 
 [[fault]]
 patch = "eco/eco1/faults/04_sideband_clear_wins.patch"
-fails = "bench:test=parity_inject"
+fails = "bench:run/test=parity_inject"
 
 [[fault]]
 patch = "eco/eco1/faults/05_sideband_clear_on_write_turn.patch"
-fails = "bench:test=parity_inject"
+fails = "bench:run/test=parity_inject"
 
 [[fault]]
 patch = "eco/eco1/faults/06_sideband_clear_on_arrival.patch"
-fails = "bench:test=parity_inject"
+fails = "bench:run/test=parity_inject"
 
 [[fault]]
 patch = "eco/eco1/faults/07_sideband_reset_lost.patch"
-fails = "bench:test=parity_inject"
+fails = "bench:run/test=parity_inject"
 
 [[fault]]
 patch = "eco/eco1/faults/08_sideband_not_read_back.patch"
-fails = "bench:test=parity_inject"
+fails = "bench:run/test=parity_inject"
 
 [[fault]]
 patch = "eco/eco1/faults/09_sideband_write_ignored.patch"
-fails = "bench:test=parity_inject"
+fails = "bench:run/test=parity_inject"
 
 [[fault]]
 patch = "eco/eco1/faults/10_payload_sets_sideband.patch"
-fails = "bench:test=parity_inject"
+fails = "bench:run/test=parity_inject"
 
 [[fault]]
 patch = "eco/eco1/faults/11_sideband_wrong_port.patch"
-fails = "bench:test=parity_inject"
+fails = "bench:run/test=parity_inject"
 
 [[fault]]
 patch = "eco/eco1/faults/12_sideband_cleared_by_drop.patch"
-fails = "bench:test=parity_inject"
+fails = "bench:run/test=parity_inject"
 
 # Committed hand-off views of release 1.2, rebuilt by make eco1-handoff and copied by
 # make eco1-views
