@@ -14,6 +14,15 @@ that built it on a clean clone of commit 795ec15 (record "Fourth sign-off: globa
 with no overflow"). The pin positions and figures of release 1.0 (run 4) are in this
 page's history.
 
+Release 1.2 is release 1.1's layout with ECO 1, which adds ``PERR_INJECT`` bits 13:8
+(Manosque-XSW interface, section "Parity") and 79 cells. Its LEF equals release 1.1's
+but for the commit in the header, so the outline, pins, keep-out and supply straps below
+hold for both, and a top needs no change of floorplan. What differs for a top: the
+timing abstracts of ``views/release_1.2``, the scan chain lengths (section "Scan"), and
+the clock arrival at port 0's sideband memory, 7.3 ps later at SS (380.7 ps), since its
+clock leaf also takes a new register. The other figures of release 1.2 are in the
+record "ECO 1: sideband parity injection on release 1.1".
+
 Outline and layers
 ------------------
 
@@ -251,22 +260,30 @@ placed, the top's router may also use M1 to M7 in the opening.
 Scan
 ----
 
-The block has 16 scan chains, stitched by location after global placement:
+The block has 16 scan chains, stitched by location after global placement. ECO 1 put
+each of its six registers behind the payload injection register of its port, so five
+chains are longer in release 1.2:
 
-==================  ===============  ============================================
-Chains              Length (flops)   Clocks
-==================  ===============  ============================================
-0 to 11             1,018            ``clk``
-12 to 14            1,017            ``clk``
-15                  1,017            ``pclk`` first, then ``clk`` after the lockup
-                                     latch ``scan_lockup_15``
-==================  ===============  ============================================
+==================  ================  ================  ============================================
+Chains              Release 1.1       Release 1.2       Clocks
+==================  ================  ================  ============================================
+0 to 5, 11          1,018             1,018             ``clk``
+6                   1,018             1,020             ``clk``
+7 to 10             1,018             1,019             ``clk``
+12 to 14            1,017             1,017             ``clk``
+15                  1,017             1,017             ``pclk`` first, then ``clk`` after the lockup
+                                                        latch ``scan_lockup_15``
+==================  ================  ================  ============================================
+
+Patterns of release 1.1 do not fit release 1.2. ``make scan-shift`` on each layout
+shifted 64 bits through every chain (run 6, and the ECO layout of commit 1718c9a).
 
 For a shift, ``test_mode`` and ``scan_en`` are held high and both clocks run at 100 MHz
 in phase. ``test_mode`` bypasses the reset synchronizers and is held for the whole test,
 and ``scan_en`` opens every clock gate through its test enable. Each link goes through
 an inverted output, so a bit leaves chain k exactly its length in edges after it
-entered, inverted when the length is odd (chains 12 to 15). ``scan_out[k]`` is the last
+entered, inverted when the length is odd (chains 12 to 15, and in release 1.2 chains 7
+to 10 as well). ``scan_out[k]`` is the last
 flop of chain k gated by ``test_mode``, so it stays low in functional operation, where
 ``scan_en`` and ``test_mode`` must both be low. The shift-mode budgets are in the table
 of port budgets. Run 6 passed the shift mode with +3.47 ns of setup slack at SS.
