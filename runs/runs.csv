@@ -41,3 +41,7 @@ gr_probe_6197f7c_m6_015,global_route,65.6,0,,10,,,flow 6197f7c with M6 reserve 0
 fourth_signoff_run6,signoff func,87.2,0,8.9,0,0,31117,make signoff on a clean clone of 795ec15 (SIGNOFF PASS; every script passed)
 fourth_signoff_run6,signoff shift,3471.7,,8.9,0,0,31117,make signoff on a clean clone of 795ec15 (SIGNOFF PASS)
 fourth_signoff_run7,signoff release,87.2,0,8.9,0,0,31117,make release on run 6's layout at b9f5fb5 (SIGNOFF PASS with the release bars)
+eco1_first_layout,eco1,64.5,0,6.6,,0,31125,flow/eco1.tcl at 1718c9a on release 1.1's eco.odb (74 cells; long wires on the reset synchronizer output; superseded)
+eco1_layout,eco1,64.2,0,6.6,,0,31126,flow/eco1.tcl at 1732b79 on release 1.1's eco.odb (79 cells; release 1.2)
+eco1_run8,signoff func,87.3,0,8.9,,0,31126,signoff run signoff/xsw_eco1.toml --record in the work tree with the sources of a73ec23 (SIGNOFF PASS; every script passed)
+eco1_run8,signoff shift,3471.6,,8.9,,0,31126,signoff run signoff/xsw_eco1.toml --record in the work tree with the sources of a73ec23 (SIGNOFF PASS)
