@@ -1,6 +1,55 @@
 Manosque-XSW releases
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, sideband parity injection: ``PERR_INJECT`` bits
+13:8 invert the sideband parity bit of the next beat stored in buffer N, under the rules
+of bits 5:0 (Manosque-XSW interface, section "Parity"). Release 1.1's RTL, scripts and
+database are unchanged. The change is the patch ``eco/eco1/eco1.patch`` to a copy of the
+RTL, reference model and testbench, and ``flow/eco1.tcl`` applied it to release 1.1's
+routed database (record "ECO 1: sideband parity injection on release 1.1"). The views
+were built from the ECO layout of commit 1732b79 and stand in ``views/release_1.2``.
+
+What changed against release 1.1:
+
+- ``PERR_INJECT`` bits 13:8 exist and read back; in release 1.1 they read zero.
+- The LEF is release 1.1's but for the commit in its header: the ECO moved no start
+  cell and kept every port, pin, the outline, the keep-out and the grid. A top needs no
+  change of floorplan.
+- The timing abstracts are new. Six registers, 79 cells in all, were added, and about
+  170 nets were routed again.
+- Scan chains 6 to 10 are one or two flops longer (Manosque-XSW integration notes,
+  section "Scan"), so scan patterns of release 1.1 do not fit.
+
+========================================  ===================  ==================================
+Figure                                    Limit                Run 8 (release 1.2)
+========================================  ===================  ==================================
+Sign-off verdict                          SIGNOFF PASS         SIGNOFF PASS, 31 checks passed
+Setup slack, func (SS, TT, FF)            >= 0                 +87.3, +229.0, +290.0 ps
+Hold slack, func (SS, TT, FF)             >= 0                 +28.8, +15.8, +8.9 ps
+Setup slack, shift at SS                  >= 0 at 10 ns        +3.47 ns
+clk insertion delay, mean (SS, TT, FF)                         321.2, 241.1, 196.7 ps
+clk register skew (SS, TT, FF)                                 103.2, 76.6, 62.9 ps
+pclk insertion delay, mean (SS, TT, FF)                        175.4, 131.5, 106.8 ps
+Static IR drop at full load               at most 2.4%         VSS 2.08%, VDD 1.47%
+Cell power at TT, full load                                    23.376 mW (estimate)
+Idle and two-port cell power              15%, 45%             9.84%, 39.25% of full load
+Die                                       at most 59,720 um2   172.8 x 345.6 um, 59,719.7 um2
+Synthesized and routed cells              about 50,000         51,175 and 70,281
+Cells added, nets rerouted, cells moved   168, 308, 0          79, 168, 0
+Router and DRC markers                    none                 none
+LVS                                       pass                 pass (7 of 7, macros as black
+                                                               boxes)
+Bench, port throughput                    100.000 Gb/s         100.000 Gb/s
+========================================  ===================  ==================================
+
+Release 1.2 is not signed off yet: the ``make signoff`` from a clean clone that
+rebuilds both layouts and runs both configurations, and the release bars on the ECO
+layout, have not run. The known weaknesses of release 1.1 stand, and the design review
+adds two for the ECO (W-2 and W-3).
+
 Release 1.1
 -----------
 
