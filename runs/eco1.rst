@@ -185,8 +185,8 @@ Static IR, VSS / VDD (ir-map)       2.08% / 1.47%                 2.08% / 1.47%
 Root-gate enable setup, SS          +355.7 ps                     +345.7 ps
 ==================================  ============================  ============================
 
-The project's scripts on the ECO layout (``make eco1-checks``, on run 8's parasitics
-where a script reads them):
+The project's scripts on the ECO layout (the targets of ``make eco1-checks``, run one by
+one with its command line, on run 8's parasitics where a script reads them):
 
 =====================================  ============================================
 Script                                 Result
