@@ -11,6 +11,10 @@ database are unchanged. The change is the patch ``eco/eco1/eco1.patch`` to a cop
 RTL, reference model and testbench, and ``flow/eco1.tcl`` applied it to release 1.1's
 routed database (record "ECO 1: sideband parity injection on release 1.1"). The views
 were built from the ECO layout of commit 1732b79 and stand in ``views/release_1.2``.
+``make signoff`` on a clean clone of commit 181be66 (run 9) rebuilt release 1.1 and the
+ECO on it, gave SIGNOFF PASS for both configurations with every script passing, and
+``make release SIGNOFF_CONFIG=signoff/xsw_eco1.toml`` passed the release bars on that
+layout (run 10). The release itself is the commit that contains this note.
 
 What changed against release 1.1:
 
@@ -24,9 +28,10 @@ What changed against release 1.1:
   section "Scan"), so scan patterns of release 1.1 do not fit.
 
 ========================================  ===================  ==================================
-Figure                                    Limit                Run 8 (release 1.2)
+Figure                                    Limit                Run 9 (release 1.2)
 ========================================  ===================  ==================================
-Sign-off verdict                          SIGNOFF PASS         SIGNOFF PASS, 31 checks passed
+Sign-off verdict                          SIGNOFF PASS         SIGNOFF PASS, 31 checks passed;
+                                                               release bars pass (run 10)
 Setup slack, func (SS, TT, FF)            >= 0                 +87.3, +229.0, +290.0 ps
 Hold slack, func (SS, TT, FF)             >= 0                 +28.8, +15.8, +8.9 ps
 Setup slack, shift at SS                  >= 0 at 10 ns        +3.47 ns
@@ -45,10 +50,9 @@ LVS                                       pass                 pass (7 of 7, mac
 Bench, port throughput                    100.000 Gb/s         100.000 Gb/s
 ========================================  ===================  ==================================
 
-Release 1.2 is not signed off yet: the ``make signoff`` from a clean clone that
-rebuilds both layouts and runs both configurations, and the release bars on the ECO
-layout, have not run. The known weaknesses of release 1.1 stand, and the design review
-adds two for the ECO (W-2 and W-3).
+The figures of run 9 equal those of run 8, the first whole run of the ECO configuration
+in the work tree. Nothing is waived: ``signoff/pending`` is empty. The known weaknesses
+of release 1.1 stand, and the design review adds two for the ECO (W-2 and W-3).
 
 Release 1.1
 -----------

@@ -220,12 +220,63 @@ CI (``.ci/run`` on a clean clone of commit a73ec23, empty ``HOME``) passed its s
 in 12 minutes 37 s beside run 8, with the ECO configuration's lock, design, bench and
 mutants on the patched copy in 678 s.
 
+``make signoff`` from a clean clone and the release bars
+--------------------------------------------------------
+
+Run 9 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 181be66,
+with an empty ``build/`` (a link to a cache folder) and the lock beside the clone, on 8
+threads, in 147 minutes 27 s, status 0. It checked its prerequisites (16 found; on this
+machine ``make prerequisites`` had first failed on the missing matplotlib, which was
+then installed with pip), rebuilt release 1.1 (synthesis, every layout stage, its
+views) and ECO 1 on it (the patched copy, its synthesis and proof, ``flow/eco1.tcl``,
+the GDS, the proof of the ECO netlist and the views) in 10 minutes, then ran::
+
+    signoff run signoff/xsw.toml -j 8 --record        (55 minutes)
+    SIGNOFF PASS xsw: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+    make congestion-count congestion-map scan-shift reset-x floorplan-check gate-timing
+         clock-tree ir-map measure handoff-check
+                                       (release 1.1's layout; 9 minutes, all passed)
+
+    signoff run signoff/xsw_eco1.toml -j 8 --record   (65 minutes, faults 465 s of it)
+    SIGNOFF PASS xsw_eco1: 31 passed; not applicable: antenna, levels, record
+
+    make eco1-checks                                   (the ECO layout; all passed)
+
+The record it wrote equals the committed ``runs/signoff.csv`` figure for figure, for
+``xsw`` (run 6's) and for ``xsw_eco1`` (run 8's), so the file did not change. On the ECO
+layout: func setup +87.3 ps at SS, hold +8.9 ps at FF, shift setup +3.47 ns, clock slew
+37.1 ps, register skew 103.2 ps and port skew 80.6 ps, IR 2.08% VSS and 1.47% VDD, power
+96.9 mW, lines 98.3% and branches 97.1%, mutants 29 of 30 and 20 of 20, faults 12 of 12,
+and ``frozen``: 0 changes to ports, pins, outline, placement and clock tree, 79 cells
+added, 168 nets rerouted, 0 moved. The scripts gave run 8's figures as well: 0 broken
+chains, 0 unknown control outputs, root-gate enable setup +345.7 ps, hold behind the
+gates +6.8 ps, port 0's sideband memory clock 380.7 ps at SS, gated flops 99.25%, SLVT
+1.63%, idle 9.84% and two-port 39.25%, abstracts within +2.03 / -1.91 ps. On release
+1.1's layout they gave run 6's: no gcell edge over capacity, root-gate enable setup
++355.7 ps, hold behind the gates +6.5 ps, gated flops 99.29%, idle 9.79% and two-port
+39.22%, abstracts within +2.02 / -1.90 ps.
+
+Run 10 is ``make release SIGNOFF_CONFIG=signoff/xsw_eco1.toml`` in the same clone at
+the same commit, on run 9's ECO layout (``signoff run signoff/xsw_eco1.toml -j 8
+--release``), in 58 minutes 21 s, status 0::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS xsw_eco1: 32 passed; not applicable: antenna, levels
+
+``record`` compared the run's figures with the ``xsw_eco1`` rows of ``runs/signoff.csv``
+(within 2%, a slack within 2% of the period); every other check passed as in run 9,
+with the same figures, and the twelve faults were caught again (412 s).
+
+CI (``.ci/run`` on a clean clone of commit 181be66, empty ``HOME``) passed its six steps
+in 7 minutes 54 s beside run 10, ECO 1's lock, design, bench and mutants taking 419 s.
+
 Not checked
 -----------
 
-The ``make signoff`` that rebuilds both layouts from a clean clone and runs both
-configurations and every script has not run on ECO 1, nor the release bars on the ECO
-layout, so release 1.2 is not signed off. The bench does not run a marked beat that is
-emptied before its read, and cannot tell an inversion of bit 32 from one of bit 33 (design
-review W-2 and W-3). The macros' timing and power rest on typical-only views, as in
-release 1.1, so every figure that includes them is an estimate.
+The bench does not run a marked beat that is emptied before its read, and cannot tell an
+inversion of bit 32 from one of bit 33 (design review W-2 and W-3). The macros' timing
+and power rest on typical-only views, as in release 1.1, so every figure that includes
+them is an estimate. Global route was not counted again on the ECO layout: the ECO
+routed its nets incrementally, and the router and DRC checks of runs 8 to 10 found
+nothing.

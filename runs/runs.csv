@@ -45,3 +45,8 @@ eco1_first_layout,eco1,64.5,0,6.6,,0,31125,flow/eco1.tcl at 1718c9a on release 1
 eco1_layout,eco1,64.2,0,6.6,,0,31126,flow/eco1.tcl at 1732b79 on release 1.1's eco.odb (79 cells; release 1.2)
 eco1_run8,signoff func,87.3,0,8.9,,0,31126,signoff run signoff/xsw_eco1.toml --record in the work tree with the sources of a73ec23 (SIGNOFF PASS; every script passed)
 eco1_run8,signoff shift,3471.6,,8.9,,0,31126,signoff run signoff/xsw_eco1.toml --record in the work tree with the sources of a73ec23 (SIGNOFF PASS)
+eco1_run9,signoff func,87.2,0,8.9,0,0,31117,make signoff on a clean clone of 181be66: signoff/xsw.toml on release 1.1's layout (SIGNOFF PASS; every script passed; equal to run 6)
+eco1_run9,signoff shift,3471.7,,8.9,0,0,31117,make signoff on a clean clone of 181be66: signoff/xsw.toml (SIGNOFF PASS)
+eco1_run9,signoff func,87.3,0,8.9,,0,31126,make signoff on a clean clone of 181be66: signoff/xsw_eco1.toml on the ECO layout (SIGNOFF PASS; every script passed; equal to run 8)
+eco1_run9,signoff shift,3471.6,,8.9,,0,31126,make signoff on a clean clone of 181be66: signoff/xsw_eco1.toml (SIGNOFF PASS)
+eco1_run10,signoff release,87.3,0,8.9,,0,31126,make release SIGNOFF_CONFIG=signoff/xsw_eco1.toml on run 9's ECO layout at 181be66 (SIGNOFF PASS with the release bars)
