@@ -31,7 +31,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := constraints/func.sdc
 
-.PHONY: all prerequisites congestion-count eco1-ci-function eco1 eco1-src eco1-synth eco1-layout eco1-handoff eco1-views eco1-checks \
+.PHONY: all prerequisites congestion-count \
     ci measure gated-flops vt-share macro-idle power-ratios power-sources synth synth-units floorplan place cts global-route route gds picture ci-flow ci-function equivalence early \
     floorplan-check scan-shift reset-x gate-timing clock-tree congestion-map ir-map signoff release ir congestion handoff handoff-check views clean FORCE
 .SECONDARY:
@@ -48,8 +48,8 @@ picture: $(FLOW_DIR)/xsw.png
 ci-flow: $(FLOW_DIR)/scan_stitch.odb
 ir: $(FLOW_DIR)/ir.rpt
 
-# Every result: release 1.1's layout and views, and ECO 1 on it
-all: gds picture handoff eco1 eco1-handoff
+# Every result: the layout, its picture and the hand-off views
+all: gds picture handoff
 
 # Content stamps
 # A stamp is rewritten only when the sums of its inputs change, so a stage reruns on a
@@ -208,9 +208,8 @@ prerequisites:
 	    $(TOOL_COMMANDS) --python-modules tomllib docutils matplotlib numpy --env FLOW_HOME \
 	    --files '$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef'
 
-# The whole rebuild from a clean tree to GDS of release 1.1 and of ECO 1 on it, their hand-off
-# views, sign-off of both and the project's own checks on both layouts, outside CI. Every step
-# runs, and the target fails if any of them did.
+# The whole rebuild from a clean tree to GDS and the hand-off views, sign-off and the project's
+# own checks on the layout, outside CI. Every step runs, and the target fails if any of them did.
 signoff: prerequisites
 	$(MAKE) clean
 	$(MAKE) all
@@ -226,13 +225,10 @@ signoff: prerequisites
 	$(MAKE) ir-map || status=1; \
 	$(MAKE) measure MEASURE_STAGE=final || status=1; \
 	$(MAKE) handoff-check || status=1; \
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
 # The release bars on the layout that make signoff built. A release compares its figures
 # with runs/signoff.csv, so the record comes from make signoff SIGNOFF_FLAGS=--record first.
-# Release 1.2 is the layout of ECO 1 (make release SIGNOFF_CONFIG=signoff/xsw_eco1.toml).
 release:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release_$(basename $(notdir $(SIGNOFF_CONFIG)))
 
@@ -284,8 +280,7 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 LAYOUT_INPUTS := rtl design.json constraints flow tools/synth.tcl tools/tools.mk tools/hooks \
-    ':(exclude)flow/handoff_*' ':(exclude)flow/ir.tcl' ':(exclude)flow/congestion.tcl' ':(exclude)flow/picture.py' \
-    ':(exclude)flow/eco1.tcl'
+    ':(exclude)flow/handoff_*' ':(exclude)flow/ir.tcl' ':(exclude)flow/congestion.tcl' ':(exclude)flow/picture.py'
 LAYOUT_COMMIT := $(shell git log -1 --format=%h -- $(LAYOUT_INPUTS))$(if $(shell git status --porcelain -- $(LAYOUT_INPUTS)),+)
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR)
 handoff_mode = $(word 1,$(subst _, ,$(1)))
@@ -362,82 +357,6 @@ handoff-check: handoff
 	python3 scripts/check_handoff_timing.py $(HANDOFF_DIR) $(HANDOFF_CORNERS) || status=1; \
 	exit $$status
 
-# ECO 1 on release 1.1: sideband parity injection
-# The patch changes the RTL, the reference model and the testbench of a copy under ECO1, and
-# the ECO script changes release 1.1's routed database after its ECO stage. The copy is
-# synthesized and proved against its RTL, and the ECO netlist is proved against the copy's
-# RTL with the resynthesized netlist as the guide. Each step of the copy runs in a make of
-# its own whose build folder is ECO1, so that the copy's synthesis, layout checks and views
-# take the rules above.
-ECO1 ?= $(BUILD)/eco1
-START_FLOW ?= $(FLOW_DIR)
-ECO1_PATCH := eco/eco1/eco1.patch
-ECO1_SRC := $(ECO1)/src
-ECO1_DESIGN := $(ECO1)/design.json
-ECO1_FLOW := $(ECO1)/flow
-ECO1_CONFIG := signoff/xsw_eco1.toml
-ECO1_SOURCES := design.json $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
-# The ECO layout's inputs are release 1.1's and the ECO script. The patch is not one of them:
-# it changes the copy's RTL and bench, and the equivalence proofs tie the two together.
-ECO1_INPUTS := $(filter-out ':(exclude)flow/eco1.tcl',$(LAYOUT_INPUTS))
-ECO1_COMMIT := $(shell git log -1 --format=%h -- $(ECO1_INPUTS))$(if $(shell git status --porcelain -- $(ECO1_INPUTS)),+)
-ECO1_MAKE = $(MAKE) BUILD=$(ECO1) ECO1=$(ECO1) START_FLOW=$(START_FLOW) DESIGN=$(ECO1_DESIGN) \
-    SIGNOFF_CONFIG=$(ECO1_CONFIG) SIGNOFF_RUN_DIR=$(BUILD)/signoff/xsw_eco1 LAYOUT_COMMIT="$(ECO1_COMMIT)"
-
-eco1-src: $(ECO1_DESIGN)
-
-# CI's function groups, but coverage, for the ECO configuration on the patched copy
-eco1-ci-function: $(ECO1_DESIGN)
-	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci_eco1_function
-
-$(ECO1)/stamps/src.sha: $(ECO1_PATCH) $(ECO1_SOURCES) scripts/eco_design.py FORCE
-	$(content_stamp)
-
-$(ECO1_DESIGN): $(ECO1)/stamps/src.sha
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r design.json rtl model tb $(ECO1_SRC)/
-	patch -d $(ECO1_SRC) -p1 -s --no-backup-if-mismatch < $(ECO1_PATCH)
-	python3 scripts/eco_design.py $(ECO1_SRC) $@
-
-eco1-synth: $(ECO1_DESIGN)
-	$(ECO1_MAKE) synth
-	$(ECO1_MAKE) equivalence EQ_STAGE=synth
-
-$(ECO1)/stamps/layout.sha: $(START_FLOW)/eco.odb $(START_FLOW)/scan_chains.txt flow/eco1.tcl $(FLOW_COMMON) \
-    $(CONSTRAINTS) FORCE
-	$(content_stamp)
-
-$(ECO1_FLOW)/final.odb: $(ECO1)/stamps/layout.sha
-	@mkdir -p $(ECO1_FLOW)
-	cp $(START_FLOW)/keepout.txt $(START_FLOW)/power_sources.toml $(ECO1_FLOW)/
-	ECO_RESULTS=$(ECO1_FLOW) FLOW_RESULTS=$(START_FLOW) $(LAYOUT) -log $(ECO1_FLOW)/eco1.log flow/eco1.tcl \
-	    > /dev/null 2>&1 || { tail -20 $(ECO1_FLOW)/eco1.log; exit 1; }
-	@grep -E "^(ECO: [0-9]|ECO: hold|Cells|worst|tns|Design area)" $(ECO1_FLOW)/eco1.log
-
-eco1-layout: $(ECO1_FLOW)/final.odb
-
-eco1: eco1-synth $(START_FLOW)/eco.odb
-	$(ECO1_MAKE) gds picture
-	$(ECO1_MAKE) equivalence EQ_STAGE=final
-
-eco1-handoff: eco1
-	$(ECO1_MAKE) handoff
-
-# Committed views of release 1.2
-eco1-views: eco1-handoff
-	@mkdir -p views/release_1.2
-	cp $(addprefix $(ECO1)/handoff/,$(VIEWS)) views/release_1.2/
-
-# The project's checks on the ECO layout, after a whole sign-off run of its configuration
-ECO1_CHECKS := scan-shift reset-x floorplan-check gate-timing clock-tree ir-map measure handoff-check
-eco1-checks:
-	status=0; \
-	for check in $(ECO1_CHECKS); do \
-	    $(ECO1_MAKE) $$check PLACED_STAGE=final MEASURE_STAGE=final || status=1; \
-	done; \
-	exit $$status
-
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence $(HANDOFF_DIR) $(CLOCK_TREE_DIR) \
-	    $(MEASURE) $(BUILD)/scan_shift $(BUILD)/reset_x $(BUILD)/irmap $(CONGESTION_MAP) $(ECO1)
+	    $(MEASURE) $(BUILD)/scan_shift $(BUILD)/reset_x $(BUILD)/irmap $(CONGESTION_MAP)

@@ -65,7 +65,7 @@
       "+test=swap",
       "+test=queues",
       "+test=overflow",
-      "+test=parity",
+      "+test=parity_inject",
       "+test=bist",
       "+test=monitors",
       "+test=mesh",

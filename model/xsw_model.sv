@@ -216,6 +216,13 @@ package xsw_model_pkg;
     int egress;
     bit perr;
     bit discard;
+    // Mark still open: it depends on the execution edge of a PERR_INJECT write
+    bit open_mark;
+    longint stored_at;
+    longint stored_after;
+    bit old_mark;
+    bit new_mark;
+    bit gone;
   } beat_t;
 
   typedef struct {
@@ -243,6 +250,7 @@ package xsw_model_pkg;
   } slot_rec_t;
 
   localparam int POOL = 8192;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   class xsw_model;
 
@@ -267,6 +275,7 @@ package xsw_model_pkg;
     int region_base[6][6];
     int region_size[6][6];
     bit [5:0] perr_inject;
+    bit [5:0] sideband_inject;
     bit [13:0] drop_must;
     bit [13:0] drop_may;
     bit [5:0] perr_must;
@@ -338,6 +347,19 @@ package xsw_model_pkg;
     longint errors_out[6];
     longint drops_total[6];
     longint writes_total[6];
+    longint discards_total[6];
+
+    // PERR_INJECT written while beats are stored. The pins do not show the edge that
+    // executes the write, so we keep every edge of its access that the beats seen so far
+    // allow (NEVER stands for a write not executed yet, or refused) and settle the marks
+    // of the beats stored meanwhile as they leave.
+    bit inject_open;
+    bit inject_active;
+    longint inject_edges[$];
+    int inject_beats[$];
+    bit [5:0] inject_payload_value;
+    bit [5:0] inject_sideband_value;
+    longint last_store[6];
 
     // Open APB access
     bit win_active;
@@ -354,7 +376,6 @@ package xsw_model_pkg;
     bit [5:0] port_en_alt;
     bit queue_either[6][6];
     bit arrival_guard[6][6];
-    bit [5:0] inject_guard;
     bit swap_guard;
     bit bist_window;
     bit drop_clearing[6];
@@ -386,6 +407,11 @@ package xsw_model_pkg;
     function void reset_state();
       port_en = '0;
       perr_inject = '0;
+      sideband_inject = '0;
+      inject_open = 1'b0;
+      inject_active = 1'b0;
+      inject_edges.delete();
+      inject_beats.delete();
       drop_must = '0;
       drop_may = '0;
       perr_must = '0;
@@ -410,6 +436,7 @@ package xsw_model_pkg;
         end
         fifo_count[p] = 0;
         inreg_valid[p] = 1'b0;
+        last_store[p] = -1;
         drop_lo[p] = 0;
         drop_hi[p] = 0;
         perr_lo[p] = 0;
@@ -437,7 +464,6 @@ package xsw_model_pkg;
     function void clear_window_flags();
       port_window = 1'b0;
       port_en_alt = '0;
-      inject_guard = '0;
       swap_guard = 1'b0;
       bist_window = 1'b0;
       drop_clear_mask = '0;
@@ -567,6 +593,7 @@ package xsw_model_pkg;
     endfunction
 
     function void leave(int i, int e, beat_t b, longint t5);
+      pool[b.seq].gone = 1'b1;
       if (b.perr) begin
         if (perr_hi[i] < COUNT_LIMIT)
           perr_hi[i]++;
@@ -659,6 +686,158 @@ package xsw_model_pkg;
       end
     endfunction
 
+    // Parity injection
+    // Mark of a beat if the write executed at edge_x. A beat stored at that very edge
+    // still takes the old bits, because the write wins over its self-clear.
+    function bit mark_at(beat_t b, longint edge_x);
+      if (edge_x >= b.stored_at)
+        return b.old_mark;
+      if (edge_x >= b.stored_after)
+        return b.new_mark;
+      return 1'b0;
+    endfunction
+
+    // Bit 0 set when the beat can be stored unmarked, bit 1 when marked
+    function bit [1:0] marks_allowed(beat_t b);
+      bit [1:0] allowed;
+      allowed = '0;
+      foreach (inject_edges[k])
+        if (mark_at(b, inject_edges[k]))
+          allowed[1] = 1'b1;
+        else
+          allowed[0] = 1'b1;
+      return allowed;
+    endfunction
+
+    // PERR_INJECT in the current cycle if the write executed at edge_x
+    function bit [13:0] inject_state(longint edge_x);
+      bit [5:0] payload;
+      bit [5:0] sideband;
+      for (int p = 0; p < PORTS; p++) begin
+        if (edge_x > now) begin
+          payload[p] = perr_inject[p];
+          sideband[p] = sideband_inject[p];
+        end else begin
+          payload[p] = inject_payload_value[p] && last_store[p] <= edge_x;
+          sideband[p] = inject_sideband_value[p] && last_store[p] <= edge_x;
+        end
+      end
+      return {sideband, 2'b00, payload};
+    endfunction
+
+    // A stored beat takes the bits of its buffer, which then clear. The bits themselves
+    // follow the order without the write, so that NEVER keeps its meaning.
+    function void mark_stored(int p, int id, longint n);
+      pool[id].perr = perr_inject[p] || sideband_inject[p];
+      pool[id].open_mark = 1'b0;
+      if (inject_active) begin
+        bit [1:0] allowed;
+        pool[id].stored_at = n;
+        pool[id].stored_after = last_store[p];
+        pool[id].old_mark = pool[id].perr;
+        pool[id].new_mark = inject_payload_value[p] || inject_sideband_value[p];
+        allowed = marks_allowed(pool[id]);
+        if (allowed == 2'b11) begin
+          pool[id].open_mark = 1'b1;
+          inject_beats.push_back(id);
+        end else begin
+          pool[id].perr = allowed[1];
+        end
+      end
+      perr_inject[p] = 1'b0;
+      sideband_inject[p] = 1'b0;
+      last_store[p] = n;
+    endfunction
+
+    function void inject_observe(beat_t b, int port, bit marked);
+      longint kept[$];
+      foreach (inject_edges[k])
+        if (mark_at(b, inject_edges[k]) == marked)
+          kept.push_back(inject_edges[k]);
+      if (kept.size() == 0) begin
+        error($sformatf("beat %0d of buffer %0d left %s, which no execution edge of the PERR_INJECT write explains",
+                        b.seq, port, marked ? "as error blocks" : "unmarked"));
+        kept.push_back(NEVER);
+      end
+      inject_edges = kept;
+    endfunction
+
+    // The line against a beat, settling a mark that was still open
+    function bit beat_seen(ref beat_t b, input int port, input logic [263:0] data);
+      bit marked;
+      if (b.open_mark && !pool[b.seq].open_mark) begin
+        b.open_mark = 1'b0;
+        b.perr = pool[b.seq].perr;
+      end
+      if (!b.open_mark)
+        return data === beat_on_line(b);
+      if (data === ERROR_BEAT)
+        marked = 1'b1;
+      else if (data === b.data)
+        marked = 1'b0;
+      else
+        return 1'b0;
+      inject_observe(b, port, marked);
+      b.perr = marked;
+      b.open_mark = 1'b0;
+      pool[b.seq].perr = marked;
+      pool[b.seq].open_mark = 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Back to one known state once every world agrees on the bits and on every beat left
+    function void inject_settle();
+      int still_open[$];
+      bit [13:0] state;
+      if (!inject_active || inject_open)
+        return;
+      foreach (inject_beats[k]) begin
+        int id;
+        bit [1:0] allowed;
+        id = inject_beats[k];
+        if (pool[id].gone || !pool[id].open_mark)
+          continue;
+        allowed = marks_allowed(pool[id]);
+        if (allowed == 2'b11) begin
+          still_open.push_back(id);
+        end else begin
+          pool[id].perr = allowed[1];
+          pool[id].open_mark = 1'b0;
+        end
+      end
+      inject_beats = still_open;
+      if (still_open.size() > 0)
+        return;
+      state = inject_state(inject_edges[0]);
+      foreach (inject_edges[k])
+        if (inject_state(inject_edges[k]) != state)
+          return;
+      perr_inject = state[5:0];
+      sideband_inject = state[13:8];
+      inject_active = 1'b0;
+      inject_edges.delete();
+    endfunction
+
+    function bit inject_settled();
+      return !inject_active;
+    endfunction
+
+    function void inject_close(bit executed);
+      longint kept[$];
+      inject_open = 1'b0;
+      foreach (inject_edges[k])
+        if ((inject_edges[k] != NEVER) == executed)
+          kept.push_back(inject_edges[k]);
+      if (kept.size() == 0) begin
+        if (executed)
+          kept.push_back(now);
+        else
+          error("a beat showed the PERR_INJECT write, which was refused");
+        kept.push_back(NEVER);
+      end
+      inject_edges = kept;
+    endfunction
+
     function void write_buffers(longint n, bit [5:0] reserved);
       for (int p = 0; p < PORTS; p++) begin
         int id;
@@ -669,14 +848,11 @@ package xsw_model_pkg;
         fifo_count[p]--;
         pool[id].w = n;
         writes_total[p]++;
-        if (inject_guard[p])
-          error($sformatf("bench: buffer %0d written while PERR_INJECT was being set", p));
-        if (pool[id].discard)
+        if (pool[id].discard) begin
+          discards_total[p]++;
           continue;
-        if (perr_inject[p]) begin
-          pool[id].perr = 1'b1;
-          perr_inject[p] = 1'b0;
         end
+        mark_stored(p, id, n);
         stored_push(p, pool[id].egress, id);
       end
     endfunction
@@ -717,6 +893,8 @@ package xsw_model_pkg;
       inreg[p].egress = dest;
       inreg[p].perr = 1'b0;
       inreg[p].discard = 1'b0;
+      inreg[p].open_mark = 1'b0;
+      inreg[p].gone = 1'b0;
       inreg_valid[p] = 1'b1;
       seq = (seq + 1) % POOL;
     endfunction
@@ -794,6 +972,8 @@ package xsw_model_pkg;
       reserved = '0;
       decide_reads(n, reserved);
       write_buffers(n, reserved);
+      if (inject_open && inject_edges.size() > 0 && inject_edges[$] == NEVER)
+        inject_edges.insert(inject_edges.size() - 1, n);
       for (int p = 0; p < PORTS; p++) begin
         if (inreg_valid[p]) begin
           pool[inreg[p].seq] = inreg[p];
@@ -823,6 +1003,7 @@ package xsw_model_pkg;
       // Memory BIST finishes at the latest BIST_CYCLES after its start
       if (bist_state == 1 && n > bist_close + BIST_CYCLES)
         finish_bist();
+      inject_settle();
       evaluate_window();
     endfunction
 
@@ -880,13 +1061,14 @@ package xsw_model_pkg;
                               e, out_rec.slot, i, valid[e], data[e]));
           end
           K_BEAT: begin
-            logic [263:0] expected;
-            expected = beat_on_line(pipe_beat[k][e]);
-            if (!valid[e] || data[e] !== expected)
+            beat_t b;
+            b = pipe_beat[k][e];
+            if (!valid[e] || !beat_seen(b, i, data[e]))
               error($sformatf("egr%0d in slot %0d: expected beat %0d of queue (%0d,%0d) taken at edge %0d%s, got valid %b, data %h instead of %h",
-                              e, out_rec.slot, pipe_beat[k][e].seq, i, e, pipe_beat[k][e].t,
-                              pipe_beat[k][e].perr ? " as error blocks" : "", valid[e], data[e], expected));
-            leave(i, e, pipe_beat[k][e], now);
+                              e, out_rec.slot, b.seq, i, e, b.t,
+                              b.open_mark ? " or its error blocks" : b.perr ? " as error blocks" : "",
+                              valid[e], data[e], beat_on_line(b)));
+            leave(i, e, b, now);
           end
           default: begin
             beat_t candidate;
@@ -900,7 +1082,7 @@ package xsw_model_pkg;
               candidate = pool[emptied_ring[i][e][emptied_head[i][e]]];
               have = candidate.w < out_rec.t0 + 3;
             end
-            if (have && valid[e] && data[e] === beat_on_line(candidate)) begin
+            if (have && valid[e] && beat_seen(candidate, i, data[e])) begin
               if (stored_count[i][e] > 0) begin
                 void'(stored_pop(i, e));
                 level[i][e]--;
@@ -942,7 +1124,7 @@ package xsw_model_pkg;
         R_TABLE_CTRL: x.lo = '0;
         R_TABLE_STATUS: x.lo = {29'b0, active, table_valid, swap_pending};
         R_CYCLE: x.lo = 32'((now - r_edge) % STAMP_MODULUS);
-        R_PERR_INJECT: x.lo = 32'(perr_inject);
+        R_PERR_INJECT: x.lo = {18'b0, sideband_inject, 2'b00, perr_inject};
         R_DROP_STATUS: begin
           x.lo = {18'b0, drop_must[13:8], 2'b0, drop_must[5:0]};
           x.dc = {18'b0, drop_may[13:8], 2'b0, drop_may[5:0]} & ~x.lo;
@@ -1060,11 +1242,25 @@ package xsw_model_pkg;
       end else begin
         expect_t x;
         x = read_expect(win_reg);
-        if (win_expect.size() == 0 || win_expect[$] != x)
+        if (win_reg.kind == R_PERR_INJECT && inject_active) begin
+          foreach (inject_edges[k]) begin
+            x.lo = 32'(inject_state(inject_edges[k]));
+            x.hi = x.lo;
+            add_expect(x);
+          end
+        end else if (win_expect.size() == 0 || win_expect[$] != x) begin
           win_expect.push_back(x);
+        end
         if (now - r_edge < RELEASE_SLACK && !x.err)
           win_expect.push_back('{1'b1, '0, '0, '0});
       end
+    endfunction
+
+    function void add_expect(expect_t x);
+      foreach (win_expect[k])
+        if (win_expect[k] == x)
+          return;
+      win_expect.push_back(x);
     endfunction
 
     // APB access opens at its setup phase
@@ -1143,7 +1339,17 @@ package xsw_model_pkg;
           end
         end
         R_TABLE_CTRL: swap_guard = data[0];
-        R_PERR_INJECT: inject_guard = data[5:0] & ~perr_inject;
+        R_PERR_INJECT: begin
+          if (inject_active)
+            error("bench: PERR_INJECT written before the outcome of the previous write was settled");
+          inject_active = 1'b1;
+          inject_open = 1'b1;
+          inject_edges.delete();
+          inject_edges.push_back(NEVER);
+          inject_beats.delete();
+          inject_payload_value = data[5:0];
+          inject_sideband_value = data[13:8];
+        end
         R_BIST_CTRL: bist_window = data[0];
         default: ;
       endcase
@@ -1153,14 +1359,21 @@ package xsw_model_pkg;
       case (r.kind)
         R_PORT_EN: port_en = data[5:0];
         R_TABLE_CTRL: if (data[0]) swap_pending = 1'b1;
-        R_PERR_INJECT: perr_inject = data[5:0];
+        R_PERR_INJECT:
+          if (!inject_active) begin
+            perr_inject = data[5:0];
+            sideband_inject = data[13:8];
+          end
         R_BIST_CTRL: if (data[0]) start_bist();
         R_QUEUE_EN:
           for (int d = 0; d < PORTS; d++) begin
             if (queue_en[r.index][d] && !data[d])
               empty_queue(r.index, d);
-            if (!queue_en[r.index][d] && data[d])
+            if (!queue_en[r.index][d] && data[d]) begin
+              for (int k = 0; k < emptied_count[r.index][d]; k++)
+                pool[emptied_ring[r.index][d][(emptied_head[r.index][d] + k) % 256]].gone = 1'b1;
               emptied_count[r.index][d] = 0;
+            end
             queue_en[r.index][d] = data[d];
           end
         R_QUEUE_REGION: begin
@@ -1245,15 +1458,19 @@ package xsw_model_pkg;
         if (!err && win_reg.kind == R_BIST_STATUS && rdata[16] && bist_state == 1)
           finish_bist();
       end
+      if (inject_open)
+        inject_close(win_write && !err && !was_reset);
       clear_window_flags();
       win_active = 1'b0;
       if (win_write && !err && !was_reset)
         apply_write(win_reg, win_data);
+      inject_settle();
       return ok;
     endfunction
 
     // A write whose response was dropped by presetn: the bench reads it back and tells
     function void apb_abandon();
+      inject_open = 1'b0;
       clear_window_flags();
       win_active = 1'b0;
     endfunction

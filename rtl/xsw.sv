@@ -78,7 +78,9 @@ module xsw #(
   logic [35:0]        queue_flush;
   logic               inject_write;
   logic [5:0]         inject_value;
+  logic [5:0]         sideband_inject_value;
   logic [5:0]         inject;
+  logic [5:0]         sideband_inject;
   logic [5:0]         drop;
   logic [5:0]         drop_overflow;
   logic [5:0]         drop_full;
@@ -242,7 +244,9 @@ module xsw #(
       .flush         (queue_flush[6*port +: 6]),
       .inject_write  (inject_write),
       .inject_value  (inject_value[port]),
+      .sideband_inject_value(sideband_inject_value[port]),
       .inject        (inject[port]),
+      .sideband_inject(sideband_inject[port]),
       .beat_valid    (beat_valid),
       .beat_dest     (beat_dest),
       .beat_payload  (beat_payload),
@@ -388,7 +392,9 @@ module xsw #(
     .queue_flush       (queue_flush),
     .inject_write      (inject_write),
     .inject_value      (inject_value),
+    .sideband_inject_value(sideband_inject_value),
     .inject            (inject),
+    .sideband_inject   (sideband_inject),
     .drop              (drop),
     .drop_overflow     (drop_overflow),
     .drop_full         (drop_full),

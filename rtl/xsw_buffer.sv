@@ -16,7 +16,9 @@ module xsw_buffer (
   input  logic [5:0]   flush,
   input  logic         inject_write,
   input  logic         inject_value,
+  input  logic         sideband_inject_value,
   output logic         inject,
+  output logic         sideband_inject,
 
   // Beat in the ingress register
   input  logic         beat_valid,
@@ -186,15 +188,19 @@ module xsw_buffer (
 
   // Parity injection
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       inject <= 1'b0;
-    else if (inject_write)
+      sideband_inject <= 1'b0;
+    end else if (inject_write) begin
       inject <= inject_value;
-    else if (write_store)
+      sideband_inject <= sideband_inject_value;
+    end else if (write_store) begin
       inject <= 1'b0;
+      sideband_inject <= 1'b0;
+    end
   end
 
-  assign write_sideband = head_data[289:256] ^ {8'b0, inject, 25'b0};
+  assign write_sideband = head_data[289:256] ^ {sideband_inject, 7'b0, inject, 25'b0};
 
   // Macros
   xsw_sram_256x256 u_payload (

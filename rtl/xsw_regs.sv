@@ -33,7 +33,9 @@ module xsw_regs #(
   output logic [35:0]         queue_flush,
   output logic                inject_write,
   output logic [5:0]          inject_value,
+  output logic [5:0]          sideband_inject_value,
   input  logic [5:0]          inject,
+  input  logic [5:0]          sideband_inject,
   input  logic [5:0]          drop,
   input  logic [5:0]          drop_overflow,
   input  logic [5:0]          drop_full,
@@ -300,6 +302,7 @@ module xsw_regs #(
   assign bist_start = write && is_bist_ctrl && req_wdata[0];
   assign inject_write = write && is_inject;
   assign inject_value = req_wdata[5:0];
+  assign sideband_inject_value = req_wdata[13:8];
 
   // Monitor writes
   always_comb begin
@@ -481,7 +484,7 @@ module xsw_regs #(
     if (is_cycle)
       read_value[16:0] = cycle;
     if (is_inject)
-      read_value[5:0] = inject;
+      read_value[13:0] = {sideband_inject, 2'b00, inject};
     if (is_drop_status)
       read_value[13:0] = {full_status, 2'b00, overflow_status};
     if (is_perr_status)

@@ -51,17 +51,14 @@ collect() {
 }
 
 # The function steps (bench, coverage, mutants) need only the sources, so they run beside the
-# layout steps: release 1.1's from the start, and the ECO copy's once the layout's eight
-# threads are through synthesis and placement
+# layout steps
 mkdir -p build
 background function make ci-function
 step flow make ci-flow
-background eco1-function make eco1-ci-function
 step equivalence make equivalence
 step early make early
 step floorplan-check make floorplan-check
 collect function
-collect eco1-function
 
 echo "failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"

@@ -918,27 +918,99 @@ module xsw_tb;
   endtask
 
   // Parity injection
-  task automatic run_parity();
-    table_t entries;
+  localparam int SPAN = 108;
+  localparam int ATTEMPTS = 16;
+
+  task automatic wait_inject_settled();
+    while (!model.inject_settled())
+      @(negedge clk);
+  endtask
+
+  task automatic wait_queue_empty(int p, int d);
+    wait_staging_empty(p);
+    while (model.level[p][d] > 0)
+      @(negedge clk);
+    wait_cycles(8);
+  endtask
+
+  task automatic expect_inject(logic [31:0] expected, string when);
     logic [31:0] value;
+    read(A_PERR_INJECT, value);
+    check(value == expected, $sformatf("PERR_INJECT reads %h %s, expected %h", value, when, expected));
+  endtask
+
+  task automatic clear_parity_status();
+    write(A_PERR_STATUS, 32'h3F);
+    write(A_PERR_CNT + 8, 32'h0);
+    write(A_PERR_CNT + 16, 32'h0);
+  endtask
+
+  // One beat of buffer 2 with both injections, or with the sideband bit alone
+  task automatic inject_one(logic [31:0] bits, string what);
+    logic [31:0] value;
+    longint errors_before;
+    stop_source(2);
+    wait_queue_empty(2, 0);
+    clear_parity_status();
+    errors_before = model.errors_out[0];
+    write(A_PERR_INJECT, bits);
+    expect_inject(bits, $sformatf("with %s pending", what));
+    source(2, spread(20, 6), '{0});
+    wait_frames(2);
+    stop_source(2);
+    wait_queue_empty(2, 0);
+    expect_inject(32'h0, $sformatf("after the beat with %s", what));
+    read_counters();
+    read_monitors(0, 1);
+    read(A_PERR_CNT + 8, value);
+    check(value == 1, $sformatf("%s: PERR_CNT[2] reads %0d, expected 1", what, value));
+    read(A_PERR_STATUS, value);
+    check(value == 32'h4, $sformatf("%s: PERR_STATUS reads %h, expected 4", what, value));
+    check(model.errors_out[0] == errors_before + 1,
+          $sformatf("%s: %0d beats left egress 0 as error blocks, expected 1", what, model.errors_out[0] - errors_before));
+  endtask
+
+  task automatic run_parity_inject();
+    table_t entries;
+    table_t span;
+    pattern_t burst;
+    logic [31:0] value;
+    bit err;
+    longint errors_before;
+    longint drops_before;
+    longint discards_before;
     int injected[2] = '{2, 4};
-    entries = add_client(empty_table(), spread(20, 0), 2, '{0});
-    entries = add_client(entries, spread(20, 4), 4, '{3});
+
     set_region(2, 0, 0, 64);
+    set_region(2, 1, 160, 16);
+    set_region(2, 5, 128, 2);
     set_region(4, 3, 64, 64);
-    set_queue_enables(2, 6'b000001);
+    set_queue_enables(2, 6'b100001);
     set_queue_enables(4, 6'b001000);
     write(mon_address(0, 1), 32'h0);
     write(mon_address(0, 0), mon_cfg(1'b1, 2, 0));
     write(mon_address(1, 1), 32'h0);
     write(mon_address(1, 0), mon_cfg(1'b1, 4, 3));
+
+    // Sideband bit of buffer 4 pending across memory BIST
+    write(A_PERR_INJECT, 32'h1000);
+    expect_inject(32'h1000, "before BIST");
+    write(A_BIST_CTRL, 32'h1);
+    bist_wait_done();
+    expect_inject(32'h1000, "after BIST");
+
+    entries = add_client(empty_table(), spread(40, 0), 2, '{0});
+    entries = add_client(entries, spread(20, 4), 4, '{3});
     load_table(entries);
     write(A_PORT_EN, 32'b010100);
     source(2, spread(20, 6), '{0});
     source(4, spread(20, 1), '{3});
     request_swap();
     wait_frames(2);
+    check(model.errors_out[3] == 1, "the first beat of buffer 4 after BIST did not leave as error blocks");
+    expect_inject(32'h0, "after the first beat of buffer 4");
 
+    // Payload bit, one port at a time
     foreach (injected[k]) begin
       int p;
       p = injected[k];
@@ -952,9 +1024,108 @@ module xsw_tb;
     read(A_PERR_INJECT, value);
     read_counters();
     read_monitors(0, 1);
-    check(model.errors_out[0] == 1 && model.errors_out[3] == 1, "injected beats did not leave as error blocks");
+    check(model.errors_out[0] == 1 && model.errors_out[3] == 2, "injected beats did not leave as error blocks");
     write(A_PERR_STATUS, 32'h4);
     write(A_PERR_CNT + 8, 32'h0);
+    read_counters();
+    write(A_PERR_INJECT, 32'hFFFF_C0C0);
+    expect_inject(32'h0, "after a write of its unused bits");
+
+    // Sideband bit alone, then both bits on one beat
+    inject_one(32'h400, "the sideband bit");
+    inject_one(32'h404, "both bits");
+
+    // Beats dropped for a full region, a disabled queue or their destination
+    set_dests(2, '{5});
+    src_on[2] = 1'b1;
+    while (model.level[2][5] < 2)
+      @(negedge clk);
+    stop_source(2);
+    wait_staging_empty(2);
+    write(A_PERR_INJECT, 32'h400);
+    drops_before = model.drops_total[2];
+    source(2, spread(20, 6), '{5, 1, 6, 7});
+    wait_frames(1);
+    stop_source(2);
+    wait_staging_empty(2);
+    check(model.drops_total[2] >= drops_before + 8 && model.drop_must[10],
+          "beats of buffer 2 were not dropped for each reason");
+    expect_inject(32'h400, "after dropped beats");
+
+    // Beats discarded from the staging FIFO, and one dropped for a full FIFO. The span
+    // table reads buffer 2 in slots 0 to SPAN-1, so the five beats sent in slots 2 to 10
+    // stay staged until the queue enable is cleared.
+    set_queue_enables(2, 6'b100011);
+    span = entries;
+    for (int s = 0; s < SPAN; s++)
+      span[s] = make_grant(span[s], 0, 2);
+    model.expect_illegal_table = 1'b1;
+    swap_table(span);
+    for (int s = 0; s < SLOTS; s++)
+      burst[s] = s >= 2 && s <= 10 && s % 2 == 0;
+    drops_before = model.drops_total[2];
+    discards_before = model.discards_total[2];
+    wait_slot(SLOTS - 8, SLOTS - 1);
+    source(2, burst, '{1});
+    wait_slot(11, 12);
+    stop_source(2);
+    set_queue_enables(2, 6'b100001);
+    wait_staging_empty(2);
+    check(model.discards_total[2] == discards_before + 4,
+          $sformatf("%0d staged beats discarded, expected 4", model.discards_total[2] - discards_before));
+    check(model.drops_total[2] == drops_before + 1 && model.drop_must[2],
+          "the fifth beat of the burst was not dropped for a full staging FIFO");
+    expect_inject(32'h400, "after discarded beats");
+    read_counters();
+    swap_table(entries);
+    model.expect_illegal_table = 1'b0;
+    errors_before = model.errors_out[0];
+    source(2, spread(20, 6), '{0});
+    wait_frames(2);
+    check(model.errors_out[0] == errors_before + 1,
+          "the first beat stored after the drops and discards did not leave as error blocks");
+    expect_inject(32'h0, "after the beat that took the bit");
+
+    // Writes at varying phases under a store every two or three cycles, so that some of
+    // them execute at the edge of a store
+    source(2, spread(40, 3), '{0});
+    wait_frames(1);
+    errors_before = model.errors_out[0];
+    for (int k = 0; k < ATTEMPTS; k++) begin
+      wait_inject_settled();
+      wait_cycles(k % 7);
+      write(A_PERR_INJECT, 32'h400);
+    end
+    wait_inject_settled();
+    stop_source(2);
+    wait_queue_empty(2, 0);
+    check(model.errors_out[0] == errors_before + ATTEMPTS,
+          $sformatf("%0d writes under traffic marked %0d beats", ATTEMPTS, model.errors_out[0] - errors_before));
+    expect_inject(32'h0, "after the writes under traffic");
+    read_counters();
+
+    // Bits pending at a core reset, and a write in the first pclk cycle after it
+    stop_all_sources();
+    wait_queue_empty(4, 3);
+    write(A_PERR_INJECT, 32'h3F3F);
+    expect_inject(32'h3F3F, "before the core reset");
+    set_rst_n(1'b0);
+    wait_cycles(10);
+    set_rst_n(1'b1);
+    write_status(A_PERR_INJECT, 32'h0404, err);
+    check(err, "write in the first pclk cycle after a core reset not answered with pslverr");
+    wait_cycles(60);
+    expect_inject(32'h0, "after the core reset");
+    set_region(2, 0, 0, 64);
+    set_queue_enables(2, 6'b000001);
+    write(A_PORT_EN, 32'b000100);
+    errors_before = model.errors_out[0];
+    source(2, spread(20, 6), '{0});
+    swap_table(entries);
+    wait_frames(2);
+    stop_source(2);
+    wait_queue_empty(2, 0);
+    check(model.errors_out[0] == errors_before, "a beat stored after the core reset left as error blocks");
     read_counters();
   endtask
 
@@ -1271,7 +1442,7 @@ module xsw_tb;
       "swap": run_swap();
       "queues": run_queues();
       "overflow": run_overflow();
-      "parity": run_parity();
+      "parity_inject": run_parity_inject();
       "bist": run_bist();
       "monitors": run_monitors();
       "mesh": run_mesh();
