@@ -2,6 +2,7 @@
   "top": "xsw",
   "files": [
     "rtl/xsw_clock_gate.sv",
+    "rtl/xsw_revision.sv",
     "rtl/xsw_sync.sv",
     "rtl/xsw_reset_sync.sv",
     "rtl/xsw_sram_256x256.sv",

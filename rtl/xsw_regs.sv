@@ -71,7 +71,10 @@ module xsw_regs #(
   input  logic [NMON*16-1:0]  monitor_violations
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5853_5701;
+  // ID: 31:8 the constant 0x585357, 7:4 the base revision of this RTL, 3:0 the metal
+  // revision from the tie cells of xsw_revision
+  localparam logic [23:0] ID_CONSTANT = 24'h58_5357;
+  localparam logic [3:0]  BASE_REVISION = 4'h1;
   localparam int MONITOR_WORDS = 4 * NMON;
 
   typedef enum logic [2:0] {
@@ -472,11 +475,18 @@ module xsw_regs #(
     assign perr_count[port] = perr_q;
   end
 
+  // Metal revision
+  logic [3:0] metal_revision;
+
+  xsw_revision u_revision (
+    .metal_revision(metal_revision)
+  );
+
   // Read data
   always_comb begin
     read_value = '0;
     if (is_id)
-      read_value = ID_VALUE;
+      read_value = {ID_CONSTANT, BASE_REVISION, metal_revision};
     if (is_port_enable)
       read_value[5:0] = port_enable;
     if (is_table_status)
