@@ -212,7 +212,9 @@ zero).
    * - 0x000
      - ``ID``
      - RO
-     - 31:0 constant 0x5853_5701.
+     - 31:8 constant 0x585357. 7:4 base revision, 1 in this release. 3:0
+       metal revision, 0 in this release. ID reads 0x5853_5710. See
+       Revisions.
    * - 0x004
      - ``PORT_EN``
      - RW
@@ -316,6 +318,30 @@ zero).
 
 NMON, the number of jitter monitors, is a parameter of the design, from 12 to
 36. Monitor addresses at or above NMON are not in the map.
+
+Revisions
+---------
+
+``ID`` tells software which silicon it runs on. Bits 7:4, the base revision, are
+written in the RTL and change only with a new set of base layers. Bits 3:0, the metal
+revision, come from four tie cells of the layout, one a bit, with a tie cell of the
+other value placed beside each. A release that changes the metal layers alone moves
+the wire of one or more of these bits to the other tie and raises the metal revision
+by one, so the first metal-only release on base revision 1 reads 0x5853_5711.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Release
+     - ``ID``
+     - Layers
+   * - 1.1 and 1.2
+     - 0x5853_5701
+     - Bits 7:0 were one constant
+   * - 1.3
+     - 0x5853_5710
+     - Base revision 1, metal revision 0
 
 Ports and queues
 ----------------
