@@ -14,9 +14,9 @@ SIGNOFF_JOBS ?= 8
 # make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# The stage that early sign-off and the floorplan check read: CI places through global placement
-# and the scan stitching that follows it
-PLACED_STAGE ?= scan_stitch
+# The stage that early sign-off and the floorplan check read: CI places through repair and
+# the spare cells, so that the check sees the spares
+PLACED_STAGE ?= spares
 IR_STAGE ?= place
 
 include tools/tools.mk
@@ -32,7 +32,7 @@ export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := constraints/func.sdc
 
 .PHONY: all prerequisites congestion-count \
-    ci measure gated-flops vt-share macro-idle power-ratios power-sources synth synth-units floorplan place cts global-route route gds picture ci-flow ci-function equivalence early \
+    ci measure gated-flops vt-share macro-idle power-ratios power-sources synth synth-units floorplan place spares cts global-route route gds picture ci-flow ci-function equivalence early \
     floorplan-check scan-shift reset-x gate-timing clock-tree congestion-map ir-map signoff release ir congestion handoff handoff-check views clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -40,12 +40,13 @@ export FLOW_SDC := constraints/func.sdc
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb
+spares: $(FLOW_DIR)/spares.odb
 cts: $(FLOW_DIR)/cts.odb
 global-route: $(FLOW_DIR)/global_route.odb
 route: $(FLOW_DIR)/detail_route.odb
 gds: $(FLOW_DIR)/final.gds
 picture: $(FLOW_DIR)/xsw.png
-ci-flow: $(FLOW_DIR)/scan_stitch.odb
+ci-flow: $(FLOW_DIR)/spares.odb
 ir: $(FLOW_DIR)/ir.rpt
 
 # Every result: the layout, its picture and the hand-off views
@@ -70,7 +71,8 @@ $(STAMPS)/pdn.sha: $(FLOW_DIR)/scan_swap.odb flow/pdn.tcl $(FLOW_COMMON)
 $(STAMPS)/global_place.sha: $(FLOW_DIR)/pdn.odb flow/global_place.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 $(STAMPS)/scan_stitch.sha: $(FLOW_DIR)/global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 $(STAMPS)/place.sha: $(FLOW_DIR)/scan_stitch.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-$(STAMPS)/cts.sha: $(FLOW_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(wildcard tools/hooks/cts.tcl)
+$(STAMPS)/spares.sha: $(FLOW_DIR)/place.odb flow/spares.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(STAMPS)/cts.sha: $(FLOW_DIR)/spares.odb flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(wildcard tools/hooks/cts.tcl)
 $(STAMPS)/global_route.sha: $(FLOW_DIR)/cts.odb flow/global_route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 $(STAMPS)/detail_route.sha: $(FLOW_DIR)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 $(STAMPS)/eco.sha: $(FLOW_DIR)/detail_route.odb flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS)
@@ -150,8 +152,9 @@ reset-x: $(FLOW_DIR)/final.odb
 	$(BENCH_RUNS) reset_x $(FLOW_DIR)/final.v $(BUILD)/reset_x/final
 	python3 scripts/reset_x_check.py $(BUILD)/reset_x/final/reset_x.log
 
-# Equivalence proves the last netlist that CI builds; EQ_STAGE=synth or place names another
-EQ_STAGE ?= $(PLACED_STAGE)
+# Equivalence proves the stitched netlist, the last one before repair and the spare cells;
+# EQ_STAGE=synth or place names another
+EQ_STAGE ?= scan_stitch
 EQ_NETLIST := $(if $(filter synth,$(EQ_STAGE)),$(SYNTH_NETLIST),$(FLOW_DIR)/$(EQ_STAGE).v)
 equivalence: $(if $(filter synth,$(EQ_STAGE)),$(SYNTH_NETLIST),$(FLOW_DIR)/$(EQ_STAGE).odb)
 	$(EQUIV) $(TOP) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/equivalence/$(EQ_STAGE) $(RTL_FILES)

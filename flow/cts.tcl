@@ -1,7 +1,7 @@
 # Clock trees of clk and pclk, then setup and hold repair on propagated clocks
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage place
+read_stage spares
 read_timing
 set_layers
 set_wire_rc -clock -layer $clock_rc_layer

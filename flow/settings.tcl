@@ -102,6 +102,56 @@ set supply_volts 0.70
 # Global placement
 set place_density 0.55
 
+# Metal revision ties of ID, kept through the tie repair, each with a high tie beside it
+set revision_prefix u_regs.u_revision.
+set revision_alternate_master TIEHIx1_ASAP7_75t_L
+
+# Spare cells, after placement and before the clock tree
+# Groups stand on a square grid over the rows, at a pitch whose half diagonal is the reach,
+# and where the grid leaves a cell out of reach a group is added beside it. The dense areas
+# are the trimmed boxes of the named instances (registers only where so marked), with half
+# the pitch and x2 gates. The planning margin leaves room for legalization.
+set spare_reach 25.0
+set spare_dense_reach 12.5
+set spare_pitch [expr {$spare_reach * sqrt(2)}]
+set spare_dense_pitch [expr {$spare_pitch / 2}]
+set spare_margin 1.0
+# Groups that the floorplan check expects: about 50 on the plain grid, less those inside
+# the dense areas, about 30 at half pitch there, and a few filled in
+set spare_groups {60 90}
+set spare_trim 0.05
+set spare_dense_areas {
+    register_file u_regs.       registers
+    slot_table    u_slot_table. registers
+    read_control  u_read_ctrl.  all
+}
+# Kind, master and count of each group's cells; AOI22 and OAI22 have no x2 in the kit
+set spare_cells {
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nor2  NOR2x1_ASAP7_75t_L  2
+    aoi22 AOI22x1_ASAP7_75t_L 1
+    oai22 OAI22x1_ASAP7_75t_L 1
+    xor2  XOR2x1_ASAP7_75t_L  1
+    xnor2 XNOR2x1_ASAP7_75t_L 1
+    inv   INVx1_ASAP7_75t_L   2
+    buf   BUFx2_ASAP7_75t_L   1
+    dff   SDFHx1_ASAP7_75t_L  1
+    tielo TIELOx1_ASAP7_75t_L 1
+}
+set spare_dense_cells {
+    nand2 NAND2x2_ASAP7_75t_L 2
+    nor2  NOR2x2_ASAP7_75t_L  2
+    aoi22 AOI22x1_ASAP7_75t_L 1
+    oai22 OAI22x1_ASAP7_75t_L 1
+    xor2  XOR2x2_ASAP7_75t_L  1
+    xnor2 XNOR2x2_ASAP7_75t_L 1
+    inv   INVx2_ASAP7_75t_L   2
+    buf   BUFx2_ASAP7_75t_L   1
+    dff   SDFHx1_ASAP7_75t_L  1
+    tielo TIELOx1_ASAP7_75t_L 1
+}
+set spare_clock_port clk
+
 # Clock tree
 # Clock wires are estimated on M5, where the tree is routed, and not with the platform's
 # average clock wire, which has more than twice the resistance.
