@@ -175,6 +175,7 @@ foreach box [list [list [expr {$keepout_x0 - $ring}] [expr {$keepout_y0 - $ring}
                   [list $keepout_x0 $keepout_y1 $keepout_x1 [expr {$keepout_y1 + $ring}]]] {
     [odb::dbBlockage_create $block {*}$box] setSoft
 }
+
 set keepout_file [open $results/keepout.txt w]
 puts $keepout_file $keepout
 close $keepout_file
@@ -233,6 +234,34 @@ foreach row [$block getRows] {
 # Taps, with rows cut around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+
+# Hard corners
+# The wires that bend round the keep-out turn at its corners, beside the via stacks where
+# the hug straps end, and the timing repair put its inverters on those bends. With about
+# forty of them at the north-east corner, two gcell edges there went one track over. No
+# cells go within keepout_corner of a corner. The column of the end caps along the keep-out's
+# east and west edges is left out, since the rows cut by the keep-out end there.
+set corner [dbu $keepout_corner]
+set cap [expr {[[$db findMaster $tap_master] getWidth] + [[[lindex [$block getRows] 0] getSite] getWidth]}]
+foreach {x y east north} [list $keepout_x0 $keepout_y0 0 0 $keepout_x1 $keepout_y0 1 0 \
+                               $keepout_x0 $keepout_y1 0 1 $keepout_x1 $keepout_y1 1 1] {
+    set inward [expr {$east ? [list [expr {$x - $corner}] [expr {$x - $cap}]] : [list [expr {$x + $cap}] [expr {$x + $corner}]]}]
+    set outward [expr {$east ? [list [expr {$x + $cap}] [expr {$x + $corner}]] : [list [expr {$x - $corner}] [expr {$x - $cap}]]}]
+    set beyond [expr {$north ? [list $y [expr {$y + $corner}]] : [list [expr {$y - $corner}] $y]}]
+    foreach box [list [list [lindex $inward 0] [lindex $beyond 0] [lindex $inward 1] [lindex $beyond 1]] \
+                      [list [lindex $outward 0] [expr {$y - $corner}] [lindex $outward 1] [expr {$y + $corner}]]] {
+        lassign $box x0 y0 x1 y1
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} continue
+            set other [$inst getBBox]
+            if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1 && ![[$inst getMaster] isBlock]} {
+                error "floorplan: [$inst getName] stands in the keep-out corner [lmap value $box { expr {$value / double($dbu)} }]"
+            }
+        }
+        odb::dbBlockage_create $block {*}$box
+    }
+}
 
 # Routing room behind the sidebands
 # Cells beside a sideband reach the logic on its far side over it on M6, the only

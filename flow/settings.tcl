@@ -66,6 +66,8 @@ set macro_orients {{R0 MY} {R0 MY}}
 set route_gcell 0.57
 # A soft placement ring round the keep-out (um)
 set keepout_ring 1.14
+# No cells within this distance of a keep-out corner, four gcells (um)
+set keepout_corner 2.28
 # The loads of port 3's payload read data are held in the top of the pocket between the
 # sidebands of ports 3 and 4, beside port 3's read-data pins (x0 y0 x1 y1, um). Left free,
 # the placer put most of them in the channel east of port 4's stack, and their wires crossed
