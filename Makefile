@@ -253,6 +253,20 @@ clock-tree: $(FLOW_DIR)/final.odb
 	    grep -E "^(Clock tree|Clock insertion|CLOCK TREE)" $(CLOCK_TREE_DIR)/clock_tree.log; \
 	    test $$status -eq 0 && grep -q "^CLOCK TREE DONE" $(CLOCK_TREE_DIR)/clock_tree.log
 
+# Cells by kind (logic, hold, clock, unused spares, revision ties) with their area, of the
+# final netlist or of the stage that CELL_SPLIT_STAGE names
+.PHONY: cell-split dense-slack
+CELL_SPLIT_STAGE ?= final
+cell-split: $(FLOW_DIR)/$(CELL_SPLIT_STAGE).odb
+	python3 scripts/cell_split.py $(FLOW_DIR)/$(CELL_SPLIT_STAGE).v
+
+# Setup slack at SS of the registers in the dense spare areas, on the parasitics of the last
+# whole sign-off run
+dense-slack: $(FLOW_DIR)/final.odb
+	GATE_SPEF_DIR=$(SIGNOFF_RUN_DIR)/parasitics $(LAYOUT) -log $(BUILD)/dense_slack.log scripts/dense_slack.tcl \
+	    > /dev/null 2>&1; status=$$?; grep -E "^(Dense slack|DENSE SLACK)" $(BUILD)/dense_slack.log; \
+	    test $$status -eq 0 && grep -q "^DENSE SLACK DONE" $(BUILD)/dense_slack.log
+
 # Maps of both rails at full load and 1.25 times full load, from the pin voltages of the last
 # whole sign-off run (make ir-map IR_MAP_RUN="run 2" names the run in the title)
 IR_MAP ?= $(BUILD)/irmap/ir_map.png

@@ -1,5 +1,6 @@
 # Floorplan and scan targets of a placed DEF: CHECK_DEF=placed.def openroad -exit scripts/check_floorplan.tcl
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : ""}]
+set script_dir [file dirname [info script]]
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # Targets of the plan
@@ -13,6 +14,9 @@ set target_egress_span 150.0
 set target_side_layers {M4 M6}
 set target_north_layer M5
 set target_chains 16
+set target_spare_reach 25.0
+set target_dense_reach 12.5
+set target_revision_apart 5.0
 
 set failures 0
 proc verdict {ok rule text} {
@@ -47,17 +51,20 @@ verdict [expr {abs([um [$die dx]] - $target_die_width) < 0.001 && abs([um [$die 
 # Utilization: cells, taps and macros over the core, as placed
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
+set spare_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_SPACER}} continue
     if {![$inst isPlaced]} { incr unplaced }
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set used [expr {$used + $area}]
+    if {[string match spare_* [$inst getName]]} { set spare_area [expr {$spare_area + $area}] }
 }
 set share [expr {$used / $core_area}]
 verdict [expr {$share >= $target_utilization - 0.05 && $share <= $target_utilization + 0.08}] utilization \
-    [format "%.1f%% of the %.0f um2 core (%.0f%% wanted: -5 to +8 points after repair)" \
-         [expr {100 * $share}] $core_area [expr {100 * $target_utilization}]]
+    [format "%.1f%% of the %.0f um2 core, spares' %.1f um2 included (%.0f%% wanted: -5 to +8 points after repair)" \
+         [expr {100 * $share}] $core_area $spare_area [expr {100 * $target_utilization}]]
 verdict [expr {$unplaced == 0}] placed "$unplaced instances unplaced"
 
 # Keep-out, worked out again from the core and the settings
@@ -254,6 +261,9 @@ foreach {name target} [list die_width $target_die_width die_height $target_die_h
 foreach name {ingress_layers egress_layers} {
     if {[lsort [set $name]] ne [lsort $target_side_layers]} { lappend setting_faults "$name [set $name]" }
 }
+foreach {name target} [list spare_reach $target_spare_reach spare_dense_reach $target_dense_reach] {
+    if {[info exists $name] && abs([set $name] - $target) > 1e-6} { lappend setting_faults "$name [set $name]" }
+}
 verdict [expr {![llength $setting_faults]}] settings \
     "[expr {[llength $setting_faults] ? "off target: [join $setting_faults {, }]" : "outline, keep-out, pin layers and chains as planned"}]"
 
@@ -294,15 +304,34 @@ verdict [expr {![llength $layer_faults]}] layers \
     "[llength $layer_faults] signal shapes above $top_signal_layer[expr {[llength $layer_faults] ? ", such as [lindex $layer_faults 0]" : ""}]"
 
 # Scan: every flop with a scan twin swapped, SE reached from scan_en
+# A spare flop without a load has SE tied and is on no chain, so it is set apart. Once a
+# metal change gives it a load it counts as logic.
+proc plain_name {inst} { string map {\\ {} / .} [$inst getName] }
+proc load_count {inst} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {$other ne $iterm && [$other isInputSignal]} { incr loads }
+        }
+        foreach term [[$iterm getNet] getBTerms] {
+            if {[$term getIoType] eq "OUTPUT"} { incr loads }
+        }
+    }
+    return $loads
+}
 set plain {}
 set scan_flops {}
+set spare_flops_apart 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} { lappend scan_flops $inst
+    if {[regexp {^(SDFH|DFF(HQ|LQ))} $master] && [string match spare_* [plain_name $inst]] && [load_count $inst] == 0} {
+        incr spare_flops_apart
+    } elseif {[string match SDFH* $master]} { lappend scan_flops $inst
     } elseif {[regexp {^DFF(HQ|LQ)} $master]} { lappend plain "[$inst getName] $master" }
 }
 verdict [expr {![llength $plain] && [llength $scan_flops]}] scan-flops \
-    "[llength $scan_flops] scan flops, [llength $plain] plain flops with a scan twin[expr {[llength $plain] ? ", such as [lindex $plain 0]" : ""}]"
+    "[llength $scan_flops] scan flops, [llength $plain] plain flops with a scan twin[expr {[llength $plain] ? ", such as [lindex $plain 0]" : ""}], $spare_flops_apart unused spare flops set apart"
 
 # The port that a pin's net comes from, through buffers and inverters, with the count of inversions
 proc source_port {iterm} {
@@ -323,11 +352,14 @@ proc source_port {iterm} {
     return {}
 }
 set enable_faults 0
+set spare_flops_used 0
 foreach inst $scan_flops {
+    if {[string match spare_* [plain_name $inst]]} { incr spare_flops_used; continue }
     lassign [source_port [$inst findITerm SE]] port inversions
     if {$port ne "scan_en" || $inversions % 2} { incr enable_faults }
 }
-verdict [expr {$enable_faults == 0}] scan-enable "$enable_faults scan flops whose SE is not scan_en"
+verdict [expr {$enable_faults == 0}] scan-enable \
+    "$enable_faults scan flops whose SE is not scan_en ($spare_flops_used spare flops in use keep their tied SE)"
 
 # Chains, once the flow stitches them: scan_in[i] through SI and QN to scan_out[i]
 if {$scan_stitch_stage eq ""} {
@@ -386,6 +418,220 @@ if {$scan_stitch_stage eq ""} {
         puts [format "     chain %2d: %d flops%s" $chain $length [expr {$state eq "ok" ? "" : ", broken"}]]
     }
     verdict [expr {$chained == $target_chains}] scan-chains "$chained of $target_chains chains run from scan_in to scan_out"
+}
+
+# Spare groups
+# The expected count of groups comes from SPARE_GROUPS ("low high") or else the flow's
+# spare_groups setting. A layout of a flow without the spare stage is skipped, and a flow
+# with it must say how many groups it wants.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+set spare_groups_found {}
+set spare_cells 0
+set revision_ties {}
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {[string match u_regs.u_revision.* $name]} { dict set revision_ties [lindex [split $name .] end] $inst }
+    if {![string match spare_* $name]} continue
+    incr spare_cells
+    if {![regexp {^spare_([^_]+)_} $name -> group]} {
+        verdict 0 spare-names "$name has no group in its name (spare_GROUP_...)"
+        continue
+    }
+    dict lappend spare_groups_found $group $inst
+}
+set spare_range {}
+if {[info exists ::env(SPARE_GROUPS)]} {
+    set spare_range $::env(SPARE_GROUPS)
+    set range_source SPARE_GROUPS
+} elseif {[info exists spare_groups]} {
+    set spare_range $spare_groups
+    set range_source "the flow settings"
+}
+set spare_range_text $spare_range
+if {[llength $spare_range] == 1} { set spare_range [list $spare_range $spare_range] }
+set spare_stage [file exists [file join $script_dir .. flow spares.tcl]]
+set check_spares [expr {$spare_stage || $spare_cells > 0 || [llength $spare_range]}]
+if {!$check_spares} {
+    puts [format "%-4s %-22s %s" skip spares "no spare stage in the flow and no spare in the layout"]
+} elseif {[llength $spare_range] != 2 || ![string is integer -strict [lindex $spare_range 0]] ||
+          ![string is integer -strict [lindex $spare_range 1]]} {
+    verdict 0 spare-count "no expected count of groups: SPARE_GROUPS=\"low high\" or spare_groups in the flow settings (got '$spare_range_text')"
+} elseif {$spare_cells == 0} {
+    verdict 0 spare-count "no spare_ instance in $def_file"
+} else {
+    lassign $spare_range spare_low spare_high
+
+    # Count and make-up of each group: two NAND2, two NOR2, AOI22, OAI22, XOR2, XNOR2, two
+    # inverters, a buffer and an LVT scan flop, with its tie cells
+    set wanted {NAND2 2 NOR2 2 AOI22 1 OAI22 1 XOR2 1 XNOR2 1 INV 2 BUF 1 SDFH 1}
+    set incomplete {}
+    set spare_flops 0
+    set unused 0
+    dict for {group insts} $spare_groups_found {
+        set kinds {}
+        foreach inst $insts {
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(NAND2|NOR2|AOI22|OAI22|XOR2|XNOR2|INV|BUF|SDFH|TIEHI|TIELO)x} $master -> kind]} {
+                if {[string match TIE* $kind]} { set kind TIE }
+                if {$kind eq "SDFH"} {
+                    incr spare_flops
+                    if {![string match *_L $master]} { lappend incomplete "$group flop $master is no LVT" }
+                }
+                dict incr kinds $kind
+            } else {
+                lappend incomplete "$group has [plain_name $inst] of $master"
+            }
+            if {![string match TIE* $master] && [load_count $inst] == 0} { incr unused }
+        }
+        foreach {kind count} [concat $wanted TIE 1] {
+            set have [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
+            if {$kind eq "TIE" ? $have < 1 : $have != $count} { lappend incomplete "$group has $have $kind" }
+        }
+    }
+    set groups [dict size $spare_groups_found]
+    verdict [expr {$groups >= $spare_low && $groups <= $spare_high}] spare-count \
+        "$groups groups, $spare_cells cells, $spare_flops flops, $unused logic cells without a load ($spare_low to $spare_high groups wanted, from $range_source)"
+    verdict [expr {![llength $incomplete]}] spare-groups \
+        "[llength $incomplete] faults in the make-up of the groups[expr {[llength $incomplete] ? ", such as [join [lrange $incomplete 0 2] {; }]" : ""}]"
+
+    # Clear of the keep-out and of the macro halos
+    set halos {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $macro_masters} continue
+        set box [$inst getBBox]
+        set margin [expr {round($macro_halo * $dbu)}]
+        lappend halos [list [plain_name $inst] [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                           [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set misplaced {}
+    dict for {group insts} $spare_groups_found {
+        foreach inst $insts {
+            set box [$inst getBBox]
+            if {[inside_keepout $box]} { lappend misplaced "[plain_name $inst] in the keep-out" }
+            foreach halo $halos {
+                lassign $halo macro x0 y0 x1 y1
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    lappend misplaced "[plain_name $inst] in the halo of $macro"
+                }
+            }
+        }
+    }
+    verdict [expr {![llength $misplaced]}] spare-placement \
+        "[llength $misplaced] spares in the keep-out or a macro halo ($macro_halo um)[expr {[llength $misplaced] ? ", such as [join [lrange $misplaced 0 2] {; }]" : ""}]"
+
+    # Reach: every standard cell to the centre of its nearest group
+    set centres {}
+    dict for {group insts} $spare_groups_found {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $insts {
+            lassign [centre $inst] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        lappend centres [list $group [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+    }
+    proc nearest {x y} {
+        set best 1e9
+        set best_group ""
+        foreach item $::centres {
+            lassign $item group cx cy
+            set distance [expr {hypot($x - $cx, $y - $cy)}]
+            if {$distance < $best} { set best $distance; set best_group $group }
+        }
+        list $best $best_group
+    }
+    set worst {0 "" ""}
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        incr cells
+        lassign [centre $inst] x y
+        lassign [nearest $x $y] distance group
+        if {$distance > [lindex $worst 0]} { set worst [list $distance [plain_name $inst] $group] }
+    }
+    lassign $worst distance cell group
+    verdict [expr {$cells > 0 && $distance <= $target_spare_reach}] spare-reach \
+        [format "%d cells, farthest %.1f um from a group centre (%s to %s, %.1f um allowed)" \
+             $cells $distance $cell $group $target_spare_reach]
+
+    # Dense areas, found as the flow finds them: the instances under each prefix (registers
+    # alone where so marked) must reach a group within the dense reach, and so must every
+    # cell in the box of those instances, trimmed of its outliers on each side
+    proc trimmed {values} {
+        set values [lsort -real $values]
+        set cut [expr {int($::spare_trim * [llength $values])}]
+        list [lindex $values $cut] [lindex $values end-$cut]
+    }
+    if {![info exists spare_dense_areas] || ![info exists spare_trim]} {
+        verdict 0 spare-reach-dense "the flow settings give no spare_dense_areas or spare_trim"
+        set spare_dense_areas {}
+    }
+    foreach {area prefix scope} $spare_dense_areas {
+        set members {}
+        set member_names {}
+        set xs {}
+        set ys {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+            if {![string match $prefix* [plain_name $inst]]} continue
+            if {$scope eq "registers" && ![regexp {^(SDF|DFF|ASYNC_DFF)} [$master getName]]} continue
+            lassign [centre $inst] x y
+            lappend members $inst
+            dict set member_names [$inst getName] 1
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $members]} {
+            verdict 0 spare-reach-$area "no instance under $prefix"
+            continue
+        }
+        lassign [trimmed $xs] x0 x1
+        lassign [trimmed $ys] y0 y1
+        set worst {0 "" ""}
+        set checked 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+            lassign [centre $inst] x y
+            if {($x < $x0 || $x > $x1 || $y < $y0 || $y > $y1) && ![dict exists $member_names [$inst getName]]} continue
+            incr checked
+            lassign [nearest $x $y] distance group
+            if {$distance > [lindex $worst 0]} { set worst [list $distance [plain_name $inst] $group] }
+        }
+        lassign $worst distance cell group
+        verdict [expr {$distance <= $target_dense_reach}] spare-reach-$area \
+            [format "%d cells of %s (%s) and in %.1f %.1f %.1f %.1f, farthest %.1f um from a group centre (%s to %s, %.1f um allowed)" \
+                 $checked $prefix $scope $x0 $y0 $x1 $y1 $distance $cell $group $target_dense_reach]
+    }
+}
+
+# Revision ties: a low tie per ID bit and a high one beside it, one of the two driving the bit
+set revision_faults {}
+set revision_pairs 0
+for {set bit 0} {$bit < 4 && $check_spares} {incr bit} {
+    if {![dict exists $revision_ties u_metal_$bit]} { lappend revision_faults "u_metal_$bit missing"; continue }
+    if {![dict exists $revision_ties u_alt_$bit]} { lappend revision_faults "u_alt_$bit missing"; continue }
+    set metal [dict get $revision_ties u_metal_$bit]
+    set alternate [dict get $revision_ties u_alt_$bit]
+    if {![string match TIELO* [[$metal getMaster] getName]]} { lappend revision_faults "u_metal_$bit is [[$metal getMaster] getName]" }
+    if {![string match TIEHI* [[$alternate getMaster] getName]]} { lappend revision_faults "u_alt_$bit is [[$alternate getMaster] getName]" }
+    lassign [centre $metal] x0 y0
+    lassign [centre $alternate] x1 y1
+    set apart [expr {hypot($x1 - $x0, $y1 - $y0)}]
+    if {$apart > $target_revision_apart} { lappend revision_faults [format "u_alt_%d %.1f um from its tie" $bit $apart] }
+    set driving [expr {([load_count $metal] > 0) + ([load_count $alternate] > 0)}]
+    if {$driving != 1} { lappend revision_faults "bit $bit driven by $driving of its two ties" }
+    incr revision_pairs
+}
+if {$check_spares} {
+    verdict [expr {![llength $revision_faults]}] revision-ties \
+        "$revision_pairs of 4 pairs found[expr {[llength $revision_faults] ? ": [join [lrange $revision_faults 0 3] {; }]" : ", each alternate within $target_revision_apart um of its tie"}]"
 }
 
 puts [expr {$failures ? "CHECK FAIL ($failures rules)" : "CHECK PASS"}]

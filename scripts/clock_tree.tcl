@@ -64,6 +64,19 @@ proc cell_kind {master} {
     return other
 }
 
+# A spare flop whose QN drives nothing is kept out of the ungated registers and shown apart
+proc is_unused_spare {inst} {
+    if {![string match spare_* [string map {\\ {} / .} [$inst getName]]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {$other ne $iterm && [$other isInputSignal]} { return 0 }
+        }
+        if {[llength [[$iterm getNet] getBTerms]]} { return 0 }
+    }
+    return 1
+}
+
 set sinks {}
 foreach clock {clk pclk} {
     set port [$block findBTerm $clock]
@@ -97,7 +110,9 @@ foreach clock {clk pclk} {
                 }
                 register {
                     if {$pin_name ne "CLK"} { fail "$clock reaches register pin $full" }
-                    if {$behind_root} {
+                    if {[is_unused_spare $inst]} {
+                        set branch [expr {$level == 0 ? "spares" : "spares_gated"}]
+                    } elseif {$behind_root} {
                         set branch behind_root
                     } elseif {$level == 0} {
                         set branch [expr {$net eq $root_net ? "root_enable" : "ungated"}]
@@ -161,7 +176,7 @@ if {$sink_table ne ""} {
 # Branches
 # The root gate's enable flops share its clock net, so they are shown apart from the
 # ungated trunk. Registers behind two gates and gates behind other gates may be absent.
-set branches {ungated root_enable gate_pins gated gated_twice inner_gate_pins behind_root root_gate_pins macros registers}
+set branches {ungated root_enable spares spares_gated gate_pins gated gated_twice inner_gate_pins behind_root root_gate_pins macros registers}
 set required {
     clk {ungated root_enable gate_pins gated behind_root macros registers}
     pclk {registers}
@@ -189,6 +204,54 @@ dict for {scene corner} $corners {
     }
 }
 
+# Spare flops against the other ungated sinks of clk
+# Every spare flop must sit on the ungated trunk, and together with the ungated registers
+# within the tree's skew target, so that a metal change can use it without new skew.
+set spare_faults {}
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[cell_kind [$inst getMaster]] eq "register" && [is_unused_spare $inst]} { incr spare_flops }
+}
+set first_corner [lindex [dict values $corners] 0]
+set reached 0
+foreach branch {spares spares_gated} {
+    if {[dict exists $times $first_corner,clk,$branch]} { incr reached [llength [dict get $times $first_corner,clk,$branch]] }
+}
+if {$reached != $spare_flops} {
+    lappend spare_faults "$spare_flops unused spare flops, $reached of them clocked from clk"
+}
+if {$spare_flops == 0 && [file exists [file join [file dirname [info script]] .. flow spares.tcl]]} {
+    lappend spare_faults "no unused spare flop, but the flow has a spare stage"
+}
+if {[dict exists $times $first_corner,clk,spares_gated]} {
+    lappend spare_faults "[llength [dict get $times $first_corner,clk,spares_gated]] spare flops behind a clock gate"
+}
+foreach item [expr {[dict exists $times $first_corner,clk,spares] ? [dict get $times $first_corner,clk,spares] : {}}] {
+    set pin [lindex $item 1]
+    set line [format "Clock tree spare %-28s" [string map {\\ ""} $pin]]
+    dict for {scene corner} $corners {
+        foreach other [dict get $times $corner,clk,spares] {
+            if {[lindex $other 1] eq $pin} { append line [format "  %s %6.1f" $corner [lindex $other 0]] }
+        }
+    }
+    puts "$line ps"
+}
+dict for {scene corner} $corners {
+    if {![dict exists $times $corner,clk,spares]} {
+        puts "Clock tree spares $corner: no spare flop on the clk tree"
+        continue
+    }
+    lassign [spread [dict get $times $corner,clk,spares]] count low high mean
+    lassign [spread [dict get $times $corner,clk,ungated]] others others_low others_high
+    set below [expr {max(0.0, $others_low - $low)}]
+    set above [expr {max(0.0, $high - $others_high)}]
+    set skew [expr {max($high, $others_high) - min($low, $others_low)}]
+    set place [expr {$below == 0 && $above == 0 ? "inside" : [format "%.1f ps below and %.1f ps above" $below $above]}]
+    puts [format "Clock tree spares %s: %d flops from %.1f to %.1f ps, %s the %d other ungated registers (%.1f to %.1f ps), skew with them %.1f ps (limit %d ps)" \
+        $corner $count $low $high $place $others $others_low $others_high $skew $cts_max_skew]
+    if {$skew > $cts_max_skew} { lappend spare_faults [format "spare and ungated flops %.1f ps apart at %s" $skew $corner] }
+}
+
 # Insertion delay over the registers, for the chip's clock budgets
 foreach clock {clk pclk} {
     dict for {scene corner} $corners {
@@ -197,4 +260,5 @@ foreach clock {clk pclk} {
             $clock $corner $mean $low $high $count]
     }
 }
+if {[llength $spare_faults]} { fail [join $spare_faults "; "] }
 puts "CLOCK TREE DONE"

@@ -8,6 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlist as reader
+import spares as spare_rule
 
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICGx")
@@ -51,7 +52,10 @@ def main():
             for net in instance.pins.get(pin, []):
                 drivers[net] = instance
 
-    flops = [instance for instance in design.instances if FLOP.match(instance.cell)]
+    # Unused spare flops sit on the ungated trunk and hold nothing, so they are set apart
+    spares = spare_rule.classify(design)
+    flops = [instance for instance in design.instances
+             if FLOP.match(instance.cell) and instance.name not in spares.unused_flops]
     if not flops:
         reader.fail(f"no flop in {args.netlist}")
 
@@ -93,6 +97,8 @@ def main():
     total = len(flops)
     share = 100.0 * len(gated) / total
     print(f"flops {total}")
+    print(f"unused spare flops set apart {len(spares.unused_flops)}")
+    print(f"spare flops in use (counted) {len(spares.used_flops)}")
     print(f"behind a clock gate {len(gated)}")
     print(f"synchronizers (never gated) {len(synchronizers)}")
     print(f"straight from a clock port {len(from_port)}")

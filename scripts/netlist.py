@@ -203,34 +203,79 @@ def read_instance(stream, cell, line, path):
     return Instance(cell, name, pins, line)
 
 
-def read_def_components(path):
-    # Only the COMPONENTS section: name and cell of each
+def read_def_components(path, connections=False):
+    # The COMPONENTS section, and with connections the pins of every net from NETS
     text = read_text(path)
     netlist = Netlist()
-    inside = False
+    section = None
     expected = None
+    by_name = {}
+    directions = {}
+    statement = ""
+    reading = False
+    ended = set()
     for number, raw in enumerate(text.splitlines(), 1):
         line = raw.strip()
         if line.startswith("DESIGN "):
             netlist.module = line.split()[1]
         elif line.startswith("COMPONENTS "):
-            inside = True
+            section = "components"
             expected = int(line.split()[1])
-        elif line.startswith("END COMPONENTS"):
-            inside = False
-        elif inside and line.startswith("- "):
+        elif line.startswith("PINS ") and connections:
+            section = "pins"
+        elif line.startswith("NETS ") and connections:
+            section = "nets"
+        elif line.startswith("END "):
+            ended.add(line.split()[1])
+            section = None
+        elif section == "components" and line.startswith("- "):
             fields = line.split()
             if len(fields) < 3:
                 raise NetlistError(f"{path}:{number}: cannot parse '{line}'")
-            netlist.instances.append(Instance(fields[2], fields[1].replace("\\", ""), {}, number))
+            instance = Instance(fields[2], fields[1].replace("\\", ""), {}, number)
+            netlist.instances.append(instance)
+            by_name[fields[1]] = instance
+        elif section == "pins":
+            statement = line if line.startswith("- ") else f"{statement} {line}"
+            if statement.endswith(";"):
+                match = re.match(r"- (\S+) .*\+ DIRECTION (\w+)", statement)
+                if match:
+                    directions[match.group(1)] = match.group(2)
+                statement = ""
+        elif section == "nets":
+            # Pins come before the first '+' of a net, routing after it
+            if line.startswith("- "):
+                net = line.split()[1].replace("\\", "")
+                reading = True
+            if not reading:
+                continue
+            head = line.split(" + ")[0] if not line.startswith("+") else ""
+            if line.startswith("+") or " + " in line or line.endswith(";"):
+                reading = False
+            for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                if owner == "PIN":
+                    kind = directions.get(pin)
+                    if kind is None:
+                        raise NetlistError(f"{path}:{number}: net {net} names pin {pin}, which PINS lacks")
+                    {"INPUT": netlist.inputs, "OUTPUT": netlist.outputs}.get(kind, netlist.inouts).add(net)
+                    continue
+                instance = by_name.get(owner)
+                if instance is None:
+                    raise NetlistError(f"{path}:{number}: net {net} names component {owner}, which COMPONENTS lacks")
+                instance.pins.setdefault(pin, []).append(net)
     if expected is None:
         raise NetlistError(f"{path}: no COMPONENTS section")
     if expected != len(netlist.instances):
         raise NetlistError(f"{path}: COMPONENTS gives {expected} but {len(netlist.instances)} were read")
+    missing = [name for name in ("COMPONENTS",) + (("PINS", "NETS") if connections else ()) if name not in ended]
+    if missing:
+        raise NetlistError(f"{path} ends before the end of its {', '.join(missing)} section")
+    if connections and not any(instance.pins for instance in netlist.instances):
+        raise NetlistError(f"{path}: no connection read from a NETS section")
     return netlist
 
 
-def read_any(path):
+def read_any(path, connections=False):
     if path.endswith(".def"):
-        return read_def_components(path)
+        return read_def_components(path, connections)
     return read_verilog(path)

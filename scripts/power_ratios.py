@@ -10,6 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlist as reader
 import saif
+import spares as spare_rule
 
 ROOT = Path(__file__).resolve().parent.parent
 RUNS = ("idle", "two_port", "workload")
@@ -104,6 +105,9 @@ def read_report(path):
         if found:
             listing = unwired[found.group(2)] = {"count": int(found.group(1)), "pins": set()}
             continue
+        # A partially unannotated driver is followed by its loads without wires, one space deeper
+        if listing is not None and line.startswith("  ") and len(words) == 1:
+            continue
         if listing is not None and line.startswith(" ") and len(words) == 1:
             listing["pins"].add(words[0].replace("\\", ""))
             continue
@@ -141,7 +145,8 @@ def read_report(path):
     wired = drivers - len(dangling)
     if wired <= 0:
         raise PowerError(f"{path}: no driven net has a load")
-    parasitics = {"wired": wired, "dangling": len(dangling), "unwired": sorted(unwired_pins - dangling)}
+    parasitics = {"wired": wired, "dangling": len(dangling), "unwired": sorted(unwired_pins - dangling),
+                  "dangling_spares": sum(1 for pin in dangling if pin.startswith(spare_rule.PREFIX))}
     return groups, 100.0 * annotated / (annotated + unannotated), parasitics
 
 
@@ -167,6 +172,10 @@ def main():
         extracted = spef_design(spef)
         if extracted != design.module:
             raise PowerError(f"{spef} is the extraction of {extracted}, not of {design.module}")
+
+        # Spares are cells like any other, and an unused one burns leakage alone
+        spares = spare_rule.classify(design)
+        print(f"spare cells counted: {spares.summary()}")
 
         # Macros at the full-access figures of the requirements
         macro_mw = macro_figures(args.settings)
@@ -208,7 +217,8 @@ def main():
             unwired = parasitics["unwired"]
             parasitic_pct = 100.0 * (wired - len(unwired)) / wired
             print(f"{run:9s} extracted wires on {wired - len(unwired)} of {wired} driven nets with a load "
-                  f"({parasitic_pct:.2f}%), {parasitics['dangling']} outputs drive nothing; "
+                  f"({parasitic_pct:.2f}%), {parasitics['dangling']} outputs drive nothing "
+                  f"({parasitics['dangling_spares']} of them spares); "
                   f"timer's pins annotated from the run {annotated_pct:.2f}%")
             if parasitic_pct < MIN_PARASITIC_PCT:
                 raise PowerError(f"only {parasitic_pct:.2f}% of the nets of {run} have extracted wires "

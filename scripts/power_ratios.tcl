@@ -21,7 +21,7 @@ read_spef $env(POWER_SPEF)
 report_parasitic_annotation -report_unannotated
 
 # Driver count for the annotated share. The extraction writes no net for an output that
-# drives nothing (unused carry outputs, a spare leaf buffer), so those are listed apart.
+# drives nothing (unused carry outputs, unused spare cells, a spare leaf buffer), so those are listed apart.
 set drivers 0
 foreach pin [get_pins -hierarchical * -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $pin]

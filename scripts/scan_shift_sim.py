@@ -8,6 +8,10 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import netlist as reader
+import spares as spare_rule
+
 # Bits that are shifted in after the chain is full and must come out unchanged
 TAIL_BITS = 64
 CHAIN_LINE = re.compile(r"^chain (\d+) (\d+)$")
@@ -158,6 +162,13 @@ def main():
         if not Path(args.netlist).is_file() or Path(args.netlist).stat().st_size == 0:
             raise ValueError(f"no netlist {args.netlist}")
         lengths = read_chains(args.chains)
+
+        # Spare flops are stitched into no chain, so the shift leaves them out
+        design = reader.read_verilog(args.netlist)
+        spares = spare_rule.classify(design)
+        scan_flops = sum(1 for instance in design.instances if instance.cell.startswith("SDFH"))
+        print(f"scan flops {scan_flops}, {sum(lengths)} of them on the chains; spare flops set apart "
+              f"(on no chain) {len(spares.unused_flops)} unused, {len(spares.used_flops)} in use")
         out = Path(args.out)
         out.mkdir(parents=True, exist_ok=True)
         bench = out / "xsw_scan_shift_tb.sv"
@@ -169,7 +180,7 @@ def main():
         if run.returncode != 0:
             raise ValueError(f"the simulation ended with {run.returncode}, see {log}")
         broken = judge(log, lengths)
-    except (OSError, ValueError) as error:
+    except (OSError, ValueError, reader.NetlistError) as error:
         print(f"ERROR: {error}")
         print("FAIL")
         return 2

@@ -8,6 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlist as reader
+import spares as spare_rule
 
 STANDARD = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -22,7 +23,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        design = reader.read_any(args.netlist)
+        design = reader.read_any(args.netlist, connections=True)
         macros = set(json.loads(Path(args.design).read_text())["macros"])
     except (reader.NetlistError, OSError, KeyError, ValueError) as error:
         reader.fail(error)
@@ -45,6 +46,8 @@ def main():
     if total == 0:
         reader.fail(f"no standard cell in {args.netlist}")
     print(f"standard cells {total} (left out: {skipped['macro']} macros, {skipped['physical']} tap, fill and decap)")
+    spares = spare_rule.classify(design)
+    print(f"spare cells {spares.total} counted among them, {len(spares.unused)} unused")
     for flavour, count in counts.items():
         if count or flavour != "SRAM":
             print(f"  {flavour:5s} {count:7d} {100.0 * count / total:6.2f}%")
