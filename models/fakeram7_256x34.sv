@@ -9,13 +9,20 @@ module fakeram7_256x34 (
 );
 
   logic [34-1:0] mem [0:256-1];
+  string         path;
+
+  initial path = $sformatf("%m");
 
   // Read data is only defined in the cycle after an enabled access, as in the kit's model
   always_ff @(posedge clk) begin
     if (ce_in) begin
+      logic [34-1:0] word;
       if (we_in)
         mem[addr_in] <= wd_in;
-      rd_out <= mem[addr_in];
+      word = mem[addr_in];
+      if (xsw_macro_fault_pkg::stuck_here(path, int'(addr_in)))
+        word[xsw_macro_fault_pkg::stuck_bit] = xsw_macro_fault_pkg::stuck_value;
+      rd_out <= word;
     end else begin
       rd_out <= 'x;
     end

@@ -5,6 +5,7 @@ package xsw_macro_fault_pkg;
   // (for example "u_slot_table.u_bank1"), so the design itself is never touched.
   bit    stuck_enable = 1'b0;
   string stuck_instance = "";
+  // A negative address hits every word
   int    stuck_address = 0;
   // A model indexes its word with the low bits only
   /* verilator lint_off UNUSEDSIGNAL */
@@ -23,7 +24,8 @@ package xsw_macro_fault_pkg;
   endfunction
 
   function automatic bit stuck_here(string path, int address);
-    return stuck_enable && address == stuck_address && path_contains(path, stuck_instance);
+    return stuck_enable && (stuck_address < 0 || address == stuck_address)
+           && path_contains(path, stuck_instance);
   endfunction
 
 endpackage

@@ -16,7 +16,7 @@ model = ["models/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "fakeram7_256x34"
-model = ["models/fakeram7_256x34.sv"]
+model = ["models/xsw_macro_fault_pkg.sv", "models/fakeram7_256x34.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -121,6 +121,7 @@ module xsw_tb;
   int src_dests[6][16];
   int src_dest_count[6];
   int src_turn[6];
+  bit src_lane7_zero[6];
   bit [13:0] presented[6];
 
   // Frame statistics from the pins
@@ -146,6 +147,9 @@ module xsw_tb;
         drive_dest[p] = 3'(src_dests[p][src_turn[p] % src_dest_count[p]]);
         src_turn[p]++;
         drive_data[p] = random.beat();
+        // Payload lane 7 is block 3's payload bits 63:32
+        if (src_lane7_zero[p])
+          drive_data[p][263:232] = '0;
       end
       presented[p] = {presented[p][12:0], drive_valid[p]};
       ing_valid[p] = drive_valid[p];
@@ -375,6 +379,7 @@ module xsw_tb;
     for (int p = 0; p < PORTS; p++) begin
       src_on[p] = 1'b0;
       src_turn[p] = 0;
+      src_lane7_zero[p] = 1'b0;
       ing_dest[p] = '0;
       ing_data[p] = '0;
       drive_dest[p] = '0;
@@ -970,6 +975,59 @@ module xsw_tb;
           $sformatf("%s: %0d beats left egress 0 as error blocks, expected 1", what, model.errors_out[0] - errors_before));
   endtask
 
+  // A marked beat stored in queue (2,1), which the table never reads, then emptied by
+  // clearing its enable or by a BIST start
+  task automatic inject_emptied(logic [31:0] bits, bit by_bist, table_t entries, string what);
+    pattern_t single;
+    logic [31:0] value;
+    longint errors_before;
+    stop_source(2);
+    wait_queue_empty(2, 0);
+    clear_parity_status();
+    set_queue_enables(2, 6'b100011);
+    write(A_PERR_INJECT, bits);
+    for (int s = 0; s < SLOTS; s++)
+      single[s] = s == 40;
+    source(2, single, '{1});
+    while (model.level[2][1] == 0)
+      @(negedge clk);
+    stop_source(2);
+    wait_staging_empty(2);
+    read(queue_level_address(2, 1), value);
+    check(value == 1, $sformatf("%s: queue (2,1) holds %0d beats, expected 1", what, value));
+    expect_inject(32'h0, $sformatf("after the beat with %s was stored", what));
+
+    if (by_bist) begin
+      stop_source(4);
+      wait_staging_empty(4);
+      write(A_PORT_EN, 32'h0);
+      wait_cycles(20);
+      write(A_BIST_CTRL, 32'h1);
+      bist_wait_done();
+      write(A_PORT_EN, 32'b010100);
+      swap_table(entries);
+      source(4, spread(20, 1), '{3});
+    end
+    set_queue_enables(2, 6'b100001);
+    read(queue_level_address(2, 1), value);
+    expect_inject(32'h0, $sformatf("after the beat with %s was emptied", what));
+
+    // The next beat stored in buffer 2 must leave as client data
+    errors_before = model.errors_out[0];
+    source(2, spread(20, 6), '{0});
+    wait_frames(2);
+    stop_source(2);
+    wait_queue_empty(2, 0);
+    read_counters();
+    read(A_PERR_CNT + 8, value);
+    check(value == 0, $sformatf("%s emptied: PERR_CNT[2] reads %0d, expected 0", what, value));
+    read(A_PERR_STATUS, value);
+    check(value[2] == 1'b0, $sformatf("%s emptied: PERR_STATUS reads %h, expected bit 2 clear", what, value));
+    check(model.errors_out[0] == errors_before,
+          $sformatf("%s emptied: %0d beats left egress 0 as error blocks, expected none",
+                    what, model.errors_out[0] - errors_before));
+  endtask
+
   task automatic run_parity_inject();
     table_t entries;
     table_t span;
@@ -1034,6 +1092,24 @@ module xsw_tb;
     // Sideband bit alone, then both bits on one beat
     inject_one(32'h400, "the sideband bit");
     inject_one(32'h404, "both bits");
+
+    // Bit 32 of buffer 2's sideband macro reads one, the right parity for a lane 7 of zeros.
+    // The sideband mark must still fail its beat. An inversion of bit 32 in place of bit 33
+    // would be undone at the read and leave the beat as client data. This needs a 256x34
+    // model that applies the fault package, which the current one does not.
+    src_lane7_zero[2] = 1'b1;
+    xsw_macro_fault_pkg::stuck_instance = "g_port[2].u_buffer.u_sideband";
+    xsw_macro_fault_pkg::stuck_address = -1;
+    xsw_macro_fault_pkg::stuck_bit = 32;
+    xsw_macro_fault_pkg::stuck_value = 1'b1;
+    xsw_macro_fault_pkg::stuck_enable = 1'b1;
+    inject_one(32'h400, "the sideband bit over a lane 7 parity bit stuck at one");
+    xsw_macro_fault_pkg::stuck_enable = 1'b0;
+    src_lane7_zero[2] = 1'b0;
+
+    // Marked beats stored and then emptied before any read use up their bits
+    inject_emptied(32'h400, 1'b0, entries, "the sideband bit");
+    inject_emptied(32'h404, 1'b1, entries, "both bits");
 
     // Beats dropped for a full region, a disabled queue or their destination
     set_dests(2, '{5});

@@ -51,7 +51,7 @@ lint:
 			case $$part in \
 				xsw_*) files="$$files $(RTL)/$$part.sv" ;; \
 				ICG*) files="$$files $(HERE)/$$part.sv" ;; \
-				fakeregfile*) files="$(MODELS)/xsw_macro_fault_pkg.sv $$files $(MODELS)/$$part.sv" ;; \
+				fakeregfile*|fakeram7_256x34) files="$(MODELS)/xsw_macro_fault_pkg.sv $$files $(MODELS)/$$part.sv" ;; \
 				*) files="$$files $(MODELS)/$$part.sv" ;; \
 			esac; \
 		done; \
