@@ -65,7 +65,7 @@ $(STAMPS)/%.sha: FORCE
 	$(content_stamp)
 
 $(STAMPS)/synth.sha: $(DESIGN) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
-$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pin_places.txt $(FLOW_COMMON) $(CONSTRAINTS)
 $(STAMPS)/scan_swap.sha: $(FLOW_DIR)/floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
 $(STAMPS)/pdn.sha: $(FLOW_DIR)/scan_swap.odb flow/pdn.tcl $(FLOW_COMMON)
 $(STAMPS)/global_place.sha: $(FLOW_DIR)/pdn.odb flow/global_place.tcl $(FLOW_COMMON) $(CONSTRAINTS)

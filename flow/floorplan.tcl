@@ -181,32 +181,28 @@ puts $keepout_file $keepout
 close $keepout_file
 
 # Pins
-# Ingress ports 0 to 2 take the south half of the west edge and 3 to 5 the north half, each
-# port a sixth of the edge beside its own buffer stack. Egress spreads over the middle of the
-# east edge, and the rest stands on the north edge.
-proc pin_names {pattern} {
-    lmap term [$::block getBTerms] {
-        set name [$term getName]
-        if {![string match $pattern $name]} continue
-        set name
-    }
+# Every pin stands where release 1.1 put it, so that the abstract stays the same from one
+# release to the next. Release 1.1 placed them from constraints: ingress ports 0 to 2 on the
+# south half of the west edge and 3 to 5 on the north half, each port on the sixth of the
+# edge beside its own buffer stack, egress over the middle of the east edge, and the rest
+# on the north edge. The places depend on the netlist, so a later netlist would move them.
+set places [open [file join [file dirname [info script]] pin_places.txt]]
+while {[gets $places line] >= 0} {
+    if {[string match #* $line]} continue
+    lassign $line name layer x0 y0 x1 y1
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} { error "floorplan: no pin $name" }
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin [[$db getTech] findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    $pin setPlacementStatus PLACED
 }
-set sixth [expr {$height / 6}]
-foreach port {0 1 2 3 4 5} {
-    set slot [expr {$port < 3 ? $port : 8 - $port}]
-    set y0 [expr {$slot * $sixth + 1}]
-    set y1 [expr {($slot + 1) * $sixth - 1}]
-    set_io_pin_constraint -pin_names [pin_names ing${port}_*] -region left:$y0-$y1
+close $places
+set unplaced {}
+foreach term [$block getBTerms] {
+    if {[[$term getNet] getSigType] in {POWER GROUND}} continue
+    if {[$term getFirstPinPlacementStatus] in {NONE UNPLACED}} { lappend unplaced [$term getName] }
 }
-set egress_y0 [expr {$height / 2 - $egress_span / 2}]
-set egress_y1 [expr {$height / 2 + $egress_span / 2}]
-set_io_pin_constraint -pin_names [pin_names egr*] -region right:$egress_y0-$egress_y1
-set north_pins {}
-foreach pattern {clk rst_n pclk presetn apb_* scan_* test_mode} {
-    lappend north_pins {*}[pin_names $pattern]
-}
-set_io_pin_constraint -pin_names $north_pins -region top:*
-place_pins -hor_layers $ingress_layers -ver_layers $north_layer -min_distance 1 -min_distance_in_tracks
+if {[llength $unplaced]} { error "floorplan: [llength $unplaced] pins have no place, such as [lindex $unplaced 0]" }
 
 # Rows stop at the keep-out
 foreach row [$block getRows] {
