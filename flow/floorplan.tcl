@@ -276,5 +276,28 @@ foreach inst [dict values $sidebands] {
     [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]] setSoft
 }
 
+# Routing room beside the read data of the west payloads
+# Ports 0 and 3 face the west strip with their 256 read-data pins, whose wires turn there
+# towards the loads in the core. The strip beside them also holds ingress logic of the
+# next port, whose wires cross both stacks on M6, and on the first RTL 1.3 layout one gcell
+# edge at port 3's read-data pins went one track over. A soft blockage as wide as the one
+# behind the sidebands keeps those cells off the pins' span.
+foreach port $read_channel_ports {
+    set inst [dict get $payloads $port]
+    set top 0
+    set bottom 1e12
+    foreach pin [$inst getITerms] {
+        if {![string match rd_out* [[$pin getMTerm] getName]]} continue
+        lassign [$pin getAvgXY] found x y
+        set top [expr {max($top, $y)}]
+        set bottom [expr {min($bottom, $y)}]
+    }
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - [dbu $macro_halo]}]
+    set x0 [expr {$x1 - [dbu $sideband_channel]}]
+    [odb::dbBlockage_create $block $x0 [expr {round($bottom)}] $x1 [expr {round($top)}]] setSoft
+    puts [format "Floorplan: read-data room beside port %d, y %.1f to %.1f" $port [expr {$bottom / $dbu}] [expr {$top / $dbu}]]
+}
+
 report_design_area
 save_stage floorplan

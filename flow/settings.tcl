@@ -52,6 +52,8 @@ set macro_halo 1.08
 # spacing of wide M4.
 set stack_gap 0.096
 set sideband_channel 3.0
+# Payloads whose read-data pins face the west strip
+set read_channel_ports {0 3}
 set ingress_layers {M4 M6}
 set egress_layers {M4 M6}
 set egress_span 150.0
