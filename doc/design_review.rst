@@ -395,6 +395,117 @@ runs named here are those of the patched copy's bench, in which
      - One delay cell in each port's new branch.
      - Sign-off ``slack`` (hold at FF) on the ECO layout
 
+Review of the release 1.3 plan
+------------------------------
+
+Release 1.3 writes ECO 1 into the RTL, adds a metal revision field to ``ID`` and places
+spare cells, so that later fixes can be made in metal alone. The plan was reviewed with
+only the requirements, the plan and the released design's documents and records (R13-1 to
+R13-6). The rows from R13-7 on are faults that the first layouts and runs of release 1.3
+showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R13-1
+     - Serious
+     - Spare flops with the clock tied off. A later change adds a sticky status
+       bit set by a read-path event. Hung on a nearby register-file leaf behind a
+       write-strobe clock gate, the flop sees no edge in the event's cycle and the
+       bit stays 0. Hung on the trunk afterwards, it is up to 86 ps early against
+       its neighbours at FF and needs about 89 ps of hold into them, against about
+       75 ps that its group can give.
+     - The spare flops' clock pins go on the ``clk`` trunk before the clock tree
+       is built, so the tree balances them as ungated sinks. A change builds any
+       enable in front of D. About 2 uW a flop at idle.
+     - ``make clock-tree`` lists every spare flop as a sink of ``clk`` with its
+       insertion delay; sign-off ``slack`` (hold at FF); ``make power-ratios``
+       (idle ratio)
+   * - R13-2
+     - Serious
+     - RTL 1.3 edits locked files (``xsw_regs.sv``, ``xsw_buffer.sv``), so the
+       lock check fails on the first landing and the release bars can never pass.
+     - The RTL lock is lifted for release 1.3 (the lock holds the limits alone)
+       and renewed with RTL 1.3 once release 1.3 is signed off.
+     - Sign-off ``lock`` in CI (``make ci-function``) at every landing
+   * - R13-3
+     - Serious
+     - No delay budget for a spare. At SS a 25 um leg on an x1 driver costs about
+       22 ps, one spare level about 80 ps with OCV and two about 105 ps. A new
+       read-back bit at ``ack_rdata[13]`` would miss by about 41 ps.
+     - The specification states the cost per level ("Spare cells"). The pitch is
+       halved with x2 gates over the registers of ``u_regs`` and
+       ``u_slot_table`` and over ``u_read_ctrl``, and the record of each release
+       gives the setup slack of the endpoints there.
+     - ``make dense-slack`` on the sign-off parasitics, in the record of release
+       1.3
+   * - R13-4
+     - Minor
+     - ``xsw_revision`` has only constant bits, so toggle coverage holds them
+       against its bar.
+     - An exclusion of ``metal_revision`` in ``xsw_revision``, with its reason, in
+       the sign-off configuration. The bench reads the bits through ``ID``.
+     - Sign-off ``coverage`` on RTL 1.3
+   * - R13-5
+     - Minor
+     - The placement step's tie fan-out repair gives each load a new tie cell of
+       its own, so revision ties and spare ties made before it would be rewired
+       or lost.
+     - The revision ties are dont_touch before the repair, and the place stage
+       stops if a tie or its net changed. The high tie beside each and all spare
+       cells are added after the repair.
+     - The flow's place stage; the floorplan check counts the four tie pairs and
+       the spares
+   * - R13-6
+     - Minor
+     - Releases 1.1, 1.2 and 1.3 would all read ``ID`` 0x5853_5701, and a spare
+       put to use by a change would still be counted as a spare by name.
+     - ``ID`` gets a base revision field (release 1.3 reads 0x5853_5710). A spare
+       is unused only while its name starts with ``spare_`` and its output has
+       no load (``scripts/spares.py``).
+     - ``+test=swap`` reads ``ID`` against the model; three mock spares rewired
+       into logic counted as logic (record "Floorplan check on bad inputs")
+   * - R13-7
+     - Serious
+     - The pins are placed by the tool from the netlist. On the first RTL 1.3
+       layout 1,338 pins stood elsewhere than in release 1.1, so the abstract
+       changed and the chip's wiring to the block would have had to change.
+     - Every pin is put where release 1.1 put it, from a list generated from
+       release 1.1's abstract (``flow/pin_places.txt``, by
+       ``scripts/pin_places.py``).
+     - The floorplan's pins against release 1.1's (all 3,324 equal), and the
+       release 1.3 abstract compared with release 1.1's in its record
+   * - R13-8
+     - Minor
+     - Global route after repair had two gcell edges one track over at the
+       keep-out's north-east corner, where the crossbar's wires bend round the
+       keep-out beside the via stacks of the hug straps, and the timing repair
+       had put about forty inverters on that bend.
+     - No cells within four gcells of a keep-out corner (hard blockages, the end
+       caps of the cut rows aside).
+     - ``make congestion-count``
+   * - R13-9
+     - Minor
+     - With the pins back at release 1.1's places, one gcell edge went one track
+       over at port 3's read-data pins, where the wires of port 4's ingress logic
+       in the west strip cross both north stacks on M6.
+     - A soft blockage beside the read-data pins of ports 0 and 3, as wide as the
+       one behind the sidebands.
+     - ``make congestion-count``
+   * - R13-10
+     - Minor
+     - A sideband mark taken off when the beat is read rather than stored passed
+       the bench of release 1.2 (design review W-3).
+     - A marked beat is stored in a queue that the table never reads and then
+       emptied, by clearing its enable and by a BIST start.
+     - ``+test=parity_inject``; fault 14
+
 Weaknesses left open
 --------------------
 
@@ -427,12 +538,15 @@ Weaknesses left open
      - An ECO 1 inversion of bit 32 (lane 7's parity bit) in place of bit 33
        cannot be told from the right one at the pins: either gives one parity
        error on the marked beat.
-     - Which bit is inverted is fixed by the equivalence proofs of the ECO
-       netlist, not by the bench.
-     - ``make eco1`` and sign-off ``equiv``; no bench run
+     - Closed in release 1.3. A second fault on the same word is the only way
+       to separate them, so ``parity_inject`` holds bit 32 of buffer 2's
+       sideband memory stuck at one, through the macro model's fault package,
+       while its sources send lane 7 as zeros. An inversion of bit 32 is then
+       undone at the read and the marked beat leaves as client data.
+     - ``+test=parity_inject``; fault 13
    * - W-3
      - Minor
      - A beat marked by ``PERR_INJECT``, stored and then emptied before it is
-       read is not run.
-     - The interface states the outcome (the bit is used up, no error).
-     - Not tested
+       read was not run.
+     - Closed in release 1.3 (R13-10).
+     - ``+test=parity_inject``; fault 14
