@@ -645,6 +645,76 @@ the growth of the scan flops and the macros needed 58,583 um2 of core at 50%,
 and the outline was fixed at 172.8 x 345.6 um (a core of 58,605 um2). The keep-out takes
 576 um2, 1% of the core.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the layout carries spare cells, so that a later fix can be made in the
+metal layers alone. They are placed in groups after the placement repair and before the
+clock tree. Every group holds the cells below, in LVT, with every input on a low tie cell
+of its own group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Cell
+     - Count
+     - Drive in the dense areas
+   * - NAND2, NOR2
+     - 2 each
+     - x2
+   * - AOI22, OAI22
+     - 1 each
+     - x1 (the kit has no x2)
+   * - XOR2, XNOR2
+     - 1 each
+     - x2
+   * - Inverter
+     - 2
+     - x2
+   * - Buffer (BUFx2, the smallest)
+     - 1
+     - the same
+   * - Scan flop (SDFHx1)
+     - 1
+     - the same
+   * - Low tie
+     - 1
+     - the same
+
+A square grid of pitch p leaves no point farther than p/sqrt(2) from its nearest
+group, so a reach of 25 um needs a pitch of 35.4 um. Grid points that fall on a macro,
+its halo or the keep-out move to the nearest row with room, and where the grid still
+leaves a cell out of reach a group is added beside it. Three areas where a change is
+most likely get half the pitch (17.7 um, a reach of 12.5 um): the registers of
+``u_regs``, those of ``u_slot_table``, and ``u_read_ctrl``. Each area is the box of its
+placed instances with 5% trimmed off each side, found by name at the spare stage, so
+it follows the placement. This gives about 80 groups and 1,000 cells, about 1.4% of
+the placed cells and 130 um2.
+
+A spare costs delay. At SS a 25 um leg is about 4.3 fF and costs about 22 ps on an x1
+driver, so one spare level between two neighbouring cells costs about 80 ps with OCV,
+and two levels about 105 ps. At the halved pitch with x2 gates it is about half. A
+metal-only change can therefore only go on paths with that much setup slack, and the
+record of each release gives the slack of the endpoints in the three dense areas.
+
+The spare flop's clock pin is connected to the ``clk`` trunk before the clock tree is
+built, so the tree balances it with the other ungated sinks. A flop behind a clock gate
+would see no edge while that gate is closed, and one hung on the trunk afterwards
+would be up to 86 ps early against its neighbours and miss hold. Its D, SI and SE pins
+are tied low and it is on no scan chain. A change that uses it builds any enable in
+front of D, with an OAI22 and an inverter. Unused spare flops cost about 2 uW each in
+clock power, at idle too.
+
+Spare gates are dont_touch, so the timing repair of later stages leaves them alone.
+Their names start with ``spare_``. The project's scripts count a spare as unused while
+its output has no load, so a spare that a change puts to use counts as logic.
+
+The four metal revision bits of ``ID`` (interface, "Revisions") each come from a low tie
+cell of ``xsw_revision`` (``u_regs.u_revision.u_metal_0`` to ``3``). They are kept
+through the tie repair, which would otherwise give their load a new tie cell, and a high
+tie with no load (``u_regs.u_revision.u_alt_0`` to ``3``) is placed beside each.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 
