@@ -227,6 +227,8 @@ signoff: prerequisites
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) ir-map || status=1; \
 	$(MAKE) measure MEASURE_STAGE=final || status=1; \
+	$(MAKE) cell-split || status=1; \
+	$(MAKE) dense-slack || status=1; \
 	$(MAKE) handoff-check || status=1; \
 	exit $$status
 
@@ -266,6 +268,14 @@ dense-slack: $(FLOW_DIR)/final.odb
 	GATE_SPEF_DIR=$(SIGNOFF_RUN_DIR)/parasitics $(LAYOUT) -log $(BUILD)/dense_slack.log scripts/dense_slack.tcl \
 	    > /dev/null 2>&1; status=$$?; grep -E "^(Dense slack|DENSE SLACK)" $(BUILD)/dense_slack.log; \
 	    test $$status -eq 0 && grep -q "^DENSE SLACK DONE" $(BUILD)/dense_slack.log
+
+# Spare groups of the final layout with their reach, over the cell density before fillers (matplotlib)
+SPARE_MAP ?= $(BUILD)/spare_map.png
+.PHONY: spare-map
+spare-map: $(FLOW_DIR)/final.odb
+	python3 scripts/spare_map.py $(FLOW_DIR)/global_route.def $(FLOW_DIR)/final.def $(FLOW_DIR)/spares.txt $(SPARE_MAP) \
+	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef --keepout $(FLOW_DIR)/keepout.txt \
+	    --title "Spare cells of the final layout, $(LAYOUT_COMMIT)"
 
 # Maps of both rails at full load and 1.25 times full load, from the pin voltages of the last
 # whole sign-off run (make ir-map IR_MAP_RUN="run 2" names the run in the title)
