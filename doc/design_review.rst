@@ -449,8 +449,10 @@ showed.
      - Minor
      - ``xsw_revision`` has only constant bits, so toggle coverage holds them
        against its bar.
-     - An exclusion of ``metal_revision`` in ``xsw_revision``, with its reason, in
-       the sign-off configuration. The bench reads the bits through ``ID``.
+     - No exclusion: the wrapper has no coverage target. Sign-off coverage counts
+       lines and branches, and ``xsw_revision`` holds only cell instances. An
+       exclusion of its bits was tried and failed CI because it matched none of
+       the 393 points. The bench reads the bits through ``ID``.
      - Sign-off ``coverage`` on RTL 1.3
    * - R13-5
      - Minor
