@@ -507,6 +507,14 @@ showed.
      - A marked beat is stored in a queue that the table never reads and then
        emptied, by clearing its enable and by a BIST start.
      - ``+test=parity_inject``; fault 14
+   * - R13-11
+     - Serious
+     - The hard blockages of R13-8 kept the fillers out of the keep-out's corners
+       too, and five n-wells in the rows there reached no tap (sign-off ``lvs``,
+       item wells).
+     - The final stage removes the corner blockages before the fillers, since
+       they have done their work by then, and stops unless it finds all eight.
+     - Sign-off ``lvs``
 
 Weaknesses left open
 --------------------
