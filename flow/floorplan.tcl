@@ -276,12 +276,13 @@ foreach inst [dict values $sidebands] {
     [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]] setSoft
 }
 
-# Routing room beside the read data of the west payloads
-# Ports 0 and 3 face the west strip with their 256 read-data pins, whose wires turn there
-# towards the loads in the core. The strip beside them also holds ingress logic of the
-# next port, whose wires cross both stacks on M6, and on the first RTL 1.3 layout one gcell
-# edge at port 3's read-data pins went one track over. A soft blockage as wide as the one
-# behind the sidebands keeps those cells off the pins' span.
+# Routing room beside the payloads' read data
+# Each payload has its 256 read-data pins at the bottom of its pin edge, whose wires turn
+# there towards the loads in the core. Port 4's ingress logic in the west strip reaches its
+# staging registers in the channel over both north stacks on M6, and on the first RTL 1.3
+# layouts single gcell edges went one track over where those wires meet the read-data
+# pins, first at port 3's and then at port 4's. A soft blockage as wide as the one behind
+# the sidebands keeps cells off the span of every payload's read-data pins.
 foreach port $read_channel_ports {
     set inst [dict get $payloads $port]
     set top 0
@@ -293,8 +294,13 @@ foreach port $read_channel_ports {
         set bottom [expr {min($bottom, $y)}]
     }
     set box [$inst getBBox]
-    set x1 [expr {[$box xMin] - [dbu $macro_halo]}]
-    set x0 [expr {$x1 - [dbu $sideband_channel]}]
+    if {[$inst getOrient] in {MY R180}} {
+        set x0 [expr {[$box xMax] + [dbu $macro_halo]}]
+        set x1 [expr {$x0 + [dbu $sideband_channel]}]
+    } else {
+        set x1 [expr {[$box xMin] - [dbu $macro_halo]}]
+        set x0 [expr {$x1 - [dbu $sideband_channel]}]
+    }
     [odb::dbBlockage_create $block $x0 [expr {round($bottom)}] $x1 [expr {round($top)}]] setSoft
     puts [format "Floorplan: read-data room beside port %d, y %.1f to %.1f" $port [expr {$bottom / $dbu}] [expr {$top / $dbu}]]
 }

@@ -52,8 +52,8 @@ set macro_halo 1.08
 # spacing of wide M4.
 set stack_gap 0.096
 set sideband_channel 3.0
-# Payloads whose read-data pins face the west strip
-set read_channel_ports {0 3}
+# Payloads whose read-data pins get routing room beside them
+set read_channel_ports {0 1 2 3 4 5}
 set ingress_layers {M4 M6}
 set egress_layers {M4 M6}
 set egress_span 150.0
@@ -114,15 +114,19 @@ set revision_alternate_master TIEHIx1_ASAP7_75t_L
 # Groups stand on a square grid over the rows, at a pitch whose half diagonal is the reach,
 # and where the grid leaves a cell out of reach a group is added beside it. The dense areas
 # are the trimmed boxes of the named instances (registers only where so marked), with half
-# the pitch and x2 gates. The planning margin leaves room for legalization.
+# the pitch and x2 gates. The planning margin, a share of the reach, leaves room for the moves
+# of the later stages: with 1.0 um a crossbar register ended 25.4 um from its nearest group
+# after the clock tree and repair, and with 10% the root gate of read control ended 12.8 um
+# from its dense group.
 set spare_reach 25.0
 set spare_dense_reach 12.5
-set spare_pitch [expr {$spare_reach * sqrt(2)}]
-set spare_dense_pitch [expr {$spare_pitch / 2}]
-set spare_margin 1.0
-# Groups that the floorplan check expects: about 50 on the plain grid, less those inside
-# the dense areas, about 30 at half pitch there, and a few filled in
-set spare_groups {60 90}
+set spare_margin 0.1
+set spare_dense_margin 0.2
+set spare_pitch [expr {$spare_reach * (1 - $spare_margin) * sqrt(2)}]
+set spare_dense_pitch [expr {$spare_dense_reach * (1 - $spare_dense_margin) * sqrt(2)}]
+# Groups that the floorplan check expects: about 55 on the plain grid, less those inside
+# the dense areas, about 40 at the dense pitch there, and a few filled in
+set spare_groups {70 110}
 set spare_trim 0.05
 set spare_dense_areas {
     register_file u_regs.       registers

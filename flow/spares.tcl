@@ -172,7 +172,7 @@ while 1 {
     set worst_excess 0.0
     set index 0
     foreach distance $distances reach $cell_reach {
-        set excess [expr {$distance - ($reach - $spare_margin)}]
+        set excess [expr {$distance - $reach * (1 - ($reach == $spare_dense_reach ? $spare_dense_margin : $spare_margin))}]
         if {$excess > $worst_excess && ![dict exists $settled $index]} {
             set worst $index
             set worst_excess $excess
