@@ -4,8 +4,18 @@ import argparse
 import sys
 from collections import defaultdict
 
-from congestion_map import BIN_UM, fail, np, plt, read_def, read_sizes, Rectangle
+import congestion_map
+from congestion_map import BIN_UM, np, plt, read_def, read_sizes, Rectangle
 from matplotlib.patches import Circle
+
+
+def fail(text):
+    print(f"SPARE MAP FAIL: {text}")
+    sys.exit(1)
+
+
+# The DEF and LEF readers report in this script's name
+congestion_map.fail = fail
 
 
 def read_spares(path):
