@@ -683,14 +683,17 @@ of its own group.
      - the same
 
 A square grid of pitch p leaves no point farther than p/sqrt(2) from its nearest
-group, so a reach of 25 um needs a pitch of 35.4 um. Grid points that fall on a macro,
-its halo or the keep-out move to the nearest row with room, and where the grid still
-leaves a cell out of reach a group is added beside it. Three areas where a change is
-most likely get half the pitch (17.7 um, a reach of 12.5 um): the registers of
+group, so a reach of 25 um needs a pitch of 35.4 um. The clock tree and the repairs
+after the spare stage still move cells by a micron or two, so the grid is planned for
+90% of the reach (22.5 um, a pitch of 31.8 um). With 1 um of margin instead, a crossbar
+register ended 25.4 um from its nearest group. Grid points that fall on a macro, its
+halo or the keep-out move to the nearest row with room, and where the grid still leaves
+a cell out of reach a group is added beside it. Three areas where a change is most
+likely get half the pitch (15.9 um, for a reach of 12.5 um): the registers of
 ``u_regs``, those of ``u_slot_table``, and ``u_read_ctrl``. Each area is the box of its
-placed instances with 5% trimmed off each side, found by name at the spare stage, so
-it follows the placement. This gives about 80 groups and 1,000 cells, about 1.4% of
-the placed cells and 130 um2.
+placed instances with 5% trimmed off each side, found by name at the spare stage, so it
+follows the placement. This gives about 85 groups and 1,100 cells, about 1.5% of the
+placed cells and 140 um2.
 
 A spare costs delay. At SS a 25 um leg is about 4.3 fF and costs about 22 ps on an x1
 driver, so one spare level between two neighbouring cells costs about 80 ps with OCV,
