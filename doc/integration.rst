@@ -8,20 +8,17 @@ edge, egress pins on the east edge, and APB, test, clock and reset pins on the n
 edge. The behaviour at the pins is specified in Manosque-XSW interface and the design in
 the Manosque-XSW design specification.
 
-The figures below belong to the layout of release 1.1, built from the layout inputs of
-commit 6197f7c, unless a figure names another source. "Run 6" is the ``make signoff``
-that built it on a clean clone of commit 795ec15 (record "Fourth sign-off: global route
-with no overflow"). The pin positions and figures of release 1.0 (run 4) are in this
-page's history.
+The figures below belong to the layout of release 1.3, built from the layout inputs of
+commit ef99322, unless a figure names another source. "Run 12" is the ``make signoff``
+that built it on a clean clone of commit 30a5aa7 (record "Release 1.3"). The figures of
+releases 1.1 and 1.2 (runs 6 and 9) are in this page's history.
 
-Release 1.2 is release 1.1's layout with ECO 1, which adds ``PERR_INJECT`` bits 13:8
-(Manosque-XSW interface, section "Parity") and 79 cells. Its LEF equals release 1.1's
-but for the commit in the header, so the outline, pins, keep-out and supply straps below
-hold for both, and a top needs no change of floorplan. What differs for a top: the
-timing abstracts of ``views/release_1.2``, the scan chain lengths (section "Scan"), and
-the clock arrival at port 0's sideband memory, 7.3 ps later at SS (380.7 ps), since its
-clock leaf also takes a new register. The other figures of release 1.2 are in the
-record "ECO 1: sideband parity injection on release 1.1".
+Release 1.3 keeps release 1.1's outline, pins, macro places, grid, keep-out and clock
+structure, and its LEF equals release 1.1's and release 1.2's but for the commit in the
+header, so a top built for release 1.1 or 1.2 needs no change of floorplan or wiring.
+What differs for a top: the timing abstracts in ``views``, the scan chain lengths
+(section "Scan"), the clock arrivals (section "Clocks"), ``ID`` and the spare cells
+(section "Revision and spare cells"). Release 1.2 is built from commit 7386685.
 
 Outline and layers
 ------------------
@@ -89,25 +86,26 @@ The clock pins are on M5 at the north edge, ``clk`` at x = 64.476 um and ``pclk`
 x = 44.124 um. The two clocks have no phase relation, and the block synchronizes
 everything that crosses between them. In scan shift both run at 100 MHz. The insertion
 delay of each clock is the mean arrival at its registers, from the clock-tree script on
-run 6's parasitics. The skew is the spread from the earliest to the latest register:
+run 12's parasitics. The skew is the spread from the earliest to the latest register:
 
 =====  ======  ============  ============  ============  =========
 Clock  Corner  Mean (ps)     Min (ps)      Max (ps)      Skew (ps)
 =====  ======  ============  ============  ============  =========
-clk    SS      321.2         240.6         343.7         103.1
-clk    TT      241.1         181.1         257.7         76.5
-clk    FF      196.7         148.2         211.0         62.8
-pclk   SS      175.4         170.1         177.3         7.2
-pclk   TT      131.5         127.2         133.5         6.3
-pclk   FF      106.8         102.5         108.9         6.4
+clk    SS      305.0         190.7         331.0         140.4
+clk    TT      228.8         142.8         246.2         103.4
+clk    FF      186.4         116.8         198.9         82.1
+pclk   SS      176.4         171.4         178.6         7.2
+pclk   TT      132.7         128.5         135.3         6.7
+pclk   FF      108.2         104.4         111.3         6.9
 =====  ======  ============  ============  ============  =========
 
 The minimum of ``clk`` is an early branch of six flops on purpose. These
 (``u_read_ctrl.flight_q``) are the enable register of the root clock gate, and they are
-clocked from the gate's own clock net, so they arrive with the gate (240.6 ps at SS).
-Without them the ``clk`` registers span 307.2 to 343.7 ps at SS (36.5 ps). The record "Clock tree
-branches and the 124 ps of skew" explains the branch. The earliest ``pclk`` sink is the
-lockup latch of scan chain 15.
+clocked from the gate's own clock net, so they arrive with the gate (190.7 ps at SS).
+Without them the ``clk`` registers span 290.5 to 331.0 ps at SS (40.5 ps), and the 95
+spare flops arrive among them (294.8 to 322.1 ps). The record "Clock tree branches and
+the 124 ps of skew" explains the branch. The earliest ``pclk`` sink is the lockup latch
+of scan chain 15.
 
 Port budgets
 ------------
@@ -170,9 +168,9 @@ derates (0.95 early and 1.05 late on cells and nets), so the top must derate the
 abstract as it derates any cell, and a top with derates of its own must apply them to
 the abstract too. The abstract sees one clock pin and cannot give the credit for the
 clock path that a port register shares with the reference register. It is therefore
-pessimistic at the outputs, by up to 27.46 ps at SS, 20.16 ps at TT and 21.17 ps at FF
-in run 6 (record "Hand-off views of the routed block", section "Timing abstracts and
-derates").
+pessimistic at the outputs, by up to 27.30 ps at SS, 19.84 ps at TT and 15.89 ps at FF
+in run 12 (record "Hand-off views of the routed block", section "Timing abstracts and
+derates", explains the credit).
 
 Resets
 ------
@@ -222,19 +220,22 @@ For the current we take the full-load power with the macros' Liberty figures, 72
 at the typical corner (23.3 mW of cells and 49.1 mW of macros, page "Power", section
 "Results", run 6). That is 103 mA on each rail at full load, about 6.5 mA per bump, and
 129 mA at 1.25 times full load. With the macros at their full-access figures instead, the
-same page gives 64.3 mW, or 92 mA. The sign-off command's figure, 96.9 mW in run 6
-(138 mA), counts each macro twice, as the page explains in "The sign-off figure".
+same page gives 64.3 mW, or 92 mA. Release 1.3's cells take 24.954 mW at full load
+(run 12, ``make power-ratios``), 1.6 mW more than release 1.1's, which adds about 2 mA a
+rail. The sign-off command's figure, 97.6 mW in run 12 (139 mA), counts each macro twice,
+as the page explains in "The sign-off figure".
 
 The block's static drop may take 3% of the supply per rail at 1.25 times full load,
 which is 2.4% at full load, from the bumps to the cell pins. The drop in the chip's grid
-and package above the bumps comes on top of it. Run 6 computed the drop at full load with
-96.9 mW, its own power figure, so the figures below are on the high side for the macros:
+and package above the bumps comes on top of it. Run 12 computed the drop at full load
+with 97.6 mW, its own power figure, so the figures below are on the high side for the
+macros:
 
 =====  ===================  ==========================  ===================  =======
-Rail   Worst drop, run 6    Where                       1.25 x full load     Limit
+Rail   Worst drop, run 12   Where                       1.25 x full load     Limit
 =====  ===================  ==========================  ===================  =======
 VDD    1.47% (10.3 mV)      slot-table bank 0           1.84% (12.9 mV)      2.4%
-VSS    2.08% (14.6 mV)      slot-table bank 1           2.60% (18.2 mV)      2.4%
+VSS    2.09% (14.6 mV)      slot-table bank 1           2.61% (18.3 mV)      2.4%
 =====  ===================  ==========================  ===================  =======
 
 The 1.25 times column scales each drop, since a static drop is linear in current, and
@@ -260,33 +261,67 @@ placed, the top's router may also use M1 to M7 in the opening.
 Scan
 ----
 
-The block has 16 scan chains, stitched by location after global placement. ECO 1 put
-each of its six registers behind the payload injection register of its port, so five
-chains are longer in release 1.2:
+The block has 16 scan chains, stitched by location after global placement. Release 1.3
+has the six registers of sideband parity injection in its RTL, so its chains differ from
+those of both earlier releases:
 
-==================  ================  ================  ============================================
-Chains              Release 1.1       Release 1.2       Clocks
-==================  ================  ================  ============================================
-0 to 5, 11          1,018             1,018             ``clk``
-6                   1,018             1,020             ``clk``
-7 to 10             1,018             1,019             ``clk``
-12 to 14            1,017             1,017             ``clk``
-15                  1,017             1,017             ``pclk`` first, then ``clk`` after the lockup
-                                                        latch ``scan_lockup_15``
-==================  ================  ================  ============================================
+==================  ================  ================  ================  ============================================
+Chains              Release 1.1       Release 1.2       Release 1.3       Clocks
+==================  ================  ================  ================  ============================================
+0, 1                1,018             1,018             1,019             ``clk``
+2 to 5, 11          1,018             1,018             1,018             ``clk``
+6                   1,018             1,020             1,018             ``clk``
+7 to 10             1,018             1,019             1,018             ``clk``
+12 to 14            1,017             1,017             1,018             ``clk``
+15                  1,017             1,017             1,018             ``pclk`` first, then ``clk`` after the lockup
+                                                                          latch ``scan_lockup_15``
+==================  ================  ================  ================  ============================================
 
-Patterns of release 1.1 do not fit release 1.2. ``make scan-shift`` on each layout
-shifted 64 bits through every chain (run 6, and the ECO layout of commit 1718c9a).
+Patterns of one release do not fit another. The spare flops are on no chain. ``make
+scan-shift`` shifted 64 bits through every chain of release 1.3 (run 12).
 
 For a shift, ``test_mode`` and ``scan_en`` are held high and both clocks run at 100 MHz
 in phase. ``test_mode`` bypasses the reset synchronizers and is held for the whole test,
 and ``scan_en`` opens every clock gate through its test enable. Each link goes through
 an inverted output, so a bit leaves chain k exactly its length in edges after it
-entered, inverted when the length is odd (chains 12 to 15, and in release 1.2 chains 7
-to 10 as well). ``scan_out[k]`` is the last
+entered, inverted when the length is odd (chains 0 and 1 in release 1.3). ``scan_out[k]`` is the last
 flop of chain k gated by ``test_mode``, so it stays low in functional operation, where
 ``scan_en`` and ``test_mode`` must both be low. The shift-mode budgets are in the table
-of port budgets. Run 6 passed the shift mode with +3.47 ns of setup slack at SS.
+of port budgets. Run 12 passed the shift mode with +3.09 ns of setup slack at SS.
+
+Revision and spare cells
+------------------------
+
+``ID`` (0x000) reads 0x5853_5710 in release 1.3. Bits 31:8 are the constant 0x585357,
+bits 7:4 the base revision (1, from the RTL) and bits 3:0 the metal revision (0).
+Releases 1.1 and 1.2 read 0x5853_5701. Each metal revision bit comes from its own low tie
+cell, ``u_regs.u_revision.u_metal_0`` to ``3``, and a high tie with no load stands beside
+each (``u_regs.u_revision.u_alt_0`` to ``3``), so a release that changes only metal moves
+a bit's wire from one tie to the other and raises the field by one.
+
+Release 1.3 carries 78 groups of spare cells, 1,014 cells and 128.9 um2 in all, whose
+names start with ``spare_``. A group holds two NAND2, two NOR2, an AOI22, an OAI22, an
+XOR2, an XNOR2, two inverters, a BUFx2, a scan flop (SDFHx1) and the low tie that holds
+all their inputs. Every standard cell is within 25 um of a group. Over the registers of
+``u_regs`` and ``u_slot_table`` and over ``u_read_ctrl`` the groups stand at half the
+pitch, every cell there is within 12.5 um of one, and the gates are x2 (AOI22 and OAI22
+stay x1, which is all the kit has). ``runs/spares_release_1.3.png`` shows where they
+stand, and ``build/flow/spares.txt`` lists every spare with its place.
+
+A metal-only change can use any spare gate, the spare flops and the revision ties. The
+spare flops are clocked from the ungated ``clk`` trunk, balanced with the other ungated
+registers, so a flop that is put to use sees every edge and needs any enable built in
+front of its D pin. Its scan pins are tied low and it is on no scan chain, so a change
+that uses one adds an unscanned flop. A change must fit the slack at hand: at SS one
+spare level between two neighbouring cells costs about 80 ps at the 25 um reach and about
+half that in the dense areas. The record of release 1.3 gives the setup slack of the
+endpoints in the three dense areas.
+
+Release 1.3 keeps the outline, the pins, the macro places, the grid, the keep-out and the
+clock structure of release 1.1, and its LEF equals release 1.1's but for the commit in the
+header. A top needs no change of floorplan or wiring. The timing abstracts, the scan
+chains and the clock arrivals are new, and the figures on this page are those of release
+1.3.
 
 Memory BIST
 -----------
@@ -319,7 +354,7 @@ Not checked
   doubled derate, and every power and IR figure that includes them is an estimate.
 - LVS treats the macros as black boxes with their LEF pins. The kit has no LVS deck, so
   the GDS's metal and vias were traced to the cells' pins and no device was extracted.
-- The DRC deck ran on 126 of the die's 630 windows in run 6, and 127,735 markers in 15
+- The DRC deck ran on 126 of the die's 630 windows in run 12, and 128,589 markers in 13
   rules that stock blocks break too were not judged.
 - One set of RC rules serves the slow and the fast corner, so the three SPEF files hold
   the same extraction. The hand-off SPEF was not compared with sign-off's.
@@ -329,9 +364,9 @@ Not checked
   70.00 ps optimistic at ``apb_prdata[13]`` at SS because the arcs carry no derate. The
   SDC at the pins now keeps the derates. The shift abstracts and the reset pins were not
   compared with flat timing (record "Hand-off views of the routed block").
-- The views of the final layout were read back in run 6 (``make handoff-check``): the
+- The views of the final layout were read back in run 12 (``make handoff-check``): the
   LEF against the GDS, both netlists against the database, and the func abstracts
-  against flat timing at every port, within 2.02 ps optimistic and 1.90 ps pessimistic
+  against flat timing at every port, within 1.34 ps optimistic and 2.17 ps pessimistic
   once the clock credit is taken off.
 - The power figures come from gate-level runs without cell delays, so glitch power is
   left out.
