@@ -689,11 +689,12 @@ after the spare stage still move cells by a micron or two, so the grid is planne
 register ended 25.4 um from its nearest group. Grid points that fall on a macro, its
 halo or the keep-out move to the nearest row with room, and where the grid still leaves
 a cell out of reach a group is added beside it. Three areas where a change is most
-likely get half the pitch (15.9 um, for a reach of 12.5 um): the registers of
+likely get half the reach, 12.5 um, planned for 80% of it (a pitch of 14.1 um), since
+the root gate of read control moved 1.5 um after the spare stage: the registers of
 ``u_regs``, those of ``u_slot_table``, and ``u_read_ctrl``. Each area is the box of its
 placed instances with 5% trimmed off each side, found by name at the spare stage, so it
-follows the placement. This gives about 85 groups and 1,100 cells, about 1.5% of the
-placed cells and 140 um2.
+follows the placement. This gives about 95 groups and 1,235 cells, about 1.6% of the
+placed cells and 160 um2, where the plan expected about 64 groups.
 
 A spare costs delay. At SS a 25 um leg is about 4.3 fF and costs about 22 ps on an x1
 driver, so one spare level between two neighbouring cells costs about 80 ps with OCV,
