@@ -299,14 +299,14 @@ cell, ``u_regs.u_revision.u_metal_0`` to ``3``, and a high tie with no load stan
 each (``u_regs.u_revision.u_alt_0`` to ``3``), so a release that changes only metal moves
 a bit's wire from one tie to the other and raises the field by one.
 
-Release 1.3 carries 78 groups of spare cells, 1,014 cells and 128.9 um2 in all, whose
+Release 1.3 carries 95 groups of spare cells, 1,235 cells and 158.5 um2 in all, whose
 names start with ``spare_``. A group holds two NAND2, two NOR2, an AOI22, an OAI22, an
 XOR2, an XNOR2, two inverters, a BUFx2, a scan flop (SDFHx1) and the low tie that holds
 all their inputs. Every standard cell is within 25 um of a group. Over the registers of
 ``u_regs`` and ``u_slot_table`` and over ``u_read_ctrl`` the groups stand at half the
 pitch, every cell there is within 12.5 um of one, and the gates are x2 (AOI22 and OAI22
 stay x1, which is all the kit has). ``runs/spares_release_1.3.png`` shows where they
-stand, and ``build/flow/spares.txt`` lists every spare with its place.
+stand, and ``runs/spares_release_1.3.txt`` lists every spare with its place.
 
 A metal-only change can use any spare gate, the spare flops and the revision ties. The
 spare flops are clocked from the ungated ``clk`` trunk, balanced with the other ungated

@@ -690,7 +690,7 @@ register ended 25.4 um from its nearest group. Grid points that fall on a macro,
 halo or the keep-out move to the nearest row with room, and where the grid still leaves
 a cell out of reach a group is added beside it. Three areas where a change is most
 likely get half the reach, 12.5 um, planned for 80% of it (a pitch of 14.1 um), since
-the root gate of read control moved 1.5 um after the spare stage: the registers of
+with 90% the root gate of read control ended 12.8 um from its group: the registers of
 ``u_regs``, those of ``u_slot_table``, and ``u_read_ctrl``. Each area is the box of its
 placed instances with 5% trimmed off each side, found by name at the spare stage, so it
 follows the placement. This gives about 95 groups and 1,235 cells, about 1.6% of the
