@@ -50,3 +50,10 @@ eco1_run9,signoff shift,3471.7,,8.9,0,0,31117,make signoff on a clean clone of 1
 eco1_run9,signoff func,87.3,0,8.9,,0,31126,make signoff on a clean clone of 181be66: signoff/xsw_eco1.toml on the ECO layout (SIGNOFF PASS; every script passed; equal to run 8)
 eco1_run9,signoff shift,3471.6,,8.9,,0,31126,make signoff on a clean clone of 181be66: signoff/xsw_eco1.toml (SIGNOFF PASS)
 eco1_run10,signoff release,87.3,0,8.9,,0,31126,make release SIGNOFF_CONFIG=signoff/xsw_eco1.toml on run 9's ECO layout at 181be66 (SIGNOFF PASS with the release bars)
+release13_first,global_route,75.8,0,10.0,2,,31553,flow of 0463584 with the spare stage: two edges over at the keep-out's north-east corner
+release13_corners,global_route,13.9,0,10.0,0,,,flow of 64469b5 (hard blockages at the keep-out's corners); pins still placed by the tool
+release13_pins,global_route,76.7,0,10.0,1,,,flow of 249ae0f (pins at release 1.1's places): one edge over at port 3's read-data pins
+release13_run11,global_route,32.6,0,10.0,0,,,flow of 128b03f (room beside the west payloads' read data); run 11 signed it off in the work tree until stopped
+release13_b2,eco,57.9,0,9.1,0,,31705,flow of ef99322 (spare margins; room beside every payload's read data)
+release13_run12,signoff func,65.0,0,8.8,0,0,31705,make signoff on a clean clone of 30a5aa7 (SIGNOFF PASS; every script passed)
+release13_run12,signoff shift,3087.7,,8.8,0,0,31705,make signoff on a clean clone of 30a5aa7 (SIGNOFF PASS)
