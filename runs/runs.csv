@@ -57,3 +57,4 @@ release13_run11,global_route,32.6,0,10.0,0,,,flow of 128b03f (room beside the we
 release13_b2,eco,57.9,0,9.1,0,,31705,flow of ef99322 (spare margins; room beside every payload's read data)
 release13_run12,signoff func,65.0,0,8.8,0,0,31705,make signoff on a clean clone of 30a5aa7 (SIGNOFF PASS; every script passed)
 release13_run12,signoff shift,3087.7,,8.8,0,0,31705,make signoff on a clean clone of 30a5aa7 (SIGNOFF PASS)
+release13_run13,signoff release,65.0,0,8.8,0,0,31705,make release on run 12's layout at 30a5aa7 (SIGNOFF PASS with the release bars)
