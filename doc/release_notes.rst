@@ -1,6 +1,65 @@
 Manosque-XSW releases
 =====================
 
+Release 1.3
+-----------
+
+Release 1.3 is a full implementation of RTL 1.3: release 1.1's RTL with ECO 1 written
+into it and a metal revision field in ``ID``, laid out anew on release 1.1's floorplan
+with spare cells, so that the fixes after it can be made in metal alone. ``make signoff``
+on a clean clone of commit 30a5aa7 (run 12) rebuilt the layout and the views and gave
+SIGNOFF PASS with every script passing, and ``make release`` passed the release bars on
+that layout (run 13), with run 12's record compared, 18 of 18 figures. The views in
+``views/`` are those of the layout of commit ef99322, which run 12 rebuilt and compared.
+The release itself is the commit that contains this note (record "Release 1.3").
+
+What changed against release 1.2:
+
+- ``ID`` reads 0x5853_5710: 31:8 the constant 0x585357, 7:4 the base revision (1), 3:0
+  the metal revision (0), from tie cells (Manosque-XSW interface, section "Revisions").
+  Releases 1.1 and 1.2 read 0x5853_5701.
+- ``PERR_INJECT`` bits 13:8 behave as in release 1.2, now from the RTL.
+- 95 groups of spare cells (1,235 cells) and four pairs of revision ties are in
+  the layout (Manosque-XSW integration notes, section "Revision and spare cells").
+- The LEF equals release 1.1's and release 1.2's but for the commit in its header: the
+  outline, the pins, the macro places, the grid, the keep-out and the clock structure are
+  release 1.1's. A top needs no change of floorplan or wiring.
+- The timing abstracts, the scan chains (chains 0 and 1 hold 1,019 flops, the others
+  1,018) and the clock arrivals are new, so scan patterns of releases 1.1 and 1.2 do not
+  fit.
+
+========================================  ===================  ==================================
+Figure                                    Limit                Run 12 (release 1.3)
+========================================  ===================  ==================================
+Sign-off verdict                          SIGNOFF PASS         SIGNOFF PASS, 30 checks passed;
+                                                               release bars pass (run 13)
+Setup slack, func (SS, TT, FF)            >= 0                 +65.0, +227.1, +292.5 ps
+Hold slack, func (SS, TT, FF)             >= 0                 +29.5, +16.6, +8.8 ps
+Setup slack, shift at SS                  >= 0 at 10 ns        +3.09 ns
+clk insertion delay, mean (SS, TT, FF)                         305.1, 228.8, 186.4 ps
+clk register skew (SS, TT, FF)                                 140.4, 103.4, 82.1 ps
+pclk insertion delay, mean (SS, TT, FF)                        176.4, 132.8, 108.3 ps
+Static IR drop at full load               at most 2.4%         VSS 2.09%, VDD 1.47%
+Cell power at TT, full load                                    24.954 mW (estimate)
+Idle and two-port cell power              15%, 45%             11.57%, 40.06% of full load
+Die                                       at most 59,720 um2   172.8 x 345.6 um, 59,719.7 um2
+Synthesized and placed cells              about 50,000         51,136 and 76,634
+Spare cells                                                    95 groups, 1,235 cells, every
+                                                               cell within 21.8 um of a group
+Router and DRC markers                    none                 none
+LVS                                       pass                 pass (7 of 7, macros as black
+                                                               boxes)
+Bench, port throughput                    100.000 Gb/s         100.000 Gb/s
+Faults of parity injection                caught               14 of 14
+========================================  ===================  ==================================
+
+Nothing is waived: ``signoff/pending`` is empty. Design review W-2 and W-3 are closed
+by the bench (faults 13 and 14), and the review of the release 1.3 plan and of its first
+layouts adds R13-1 to R13-11, each with the test or run that covers it. The other known
+weaknesses of release 1.1 stand. The setup slack at SS is 22 ps below release 1.2's, and
+the hold repair put in 11,693 delay cells against 7,468 in release 1.1 (record "Release
+1.3"). The RTL lock, lifted for this release, is to be renewed with RTL 1.3.
+
 Release 1.2
 -----------
 
@@ -10,7 +69,9 @@ of bits 5:0 (Manosque-XSW interface, section "Parity"). Release 1.1's RTL, scrip
 database are unchanged. The change is the patch ``eco/eco1/eco1.patch`` to a copy of the
 RTL, reference model and testbench, and ``flow/eco1.tcl`` applied it to release 1.1's
 routed database (record "ECO 1: sideband parity injection on release 1.1"). The views
-were built from the ECO layout of commit 1732b79 and stand in ``views/release_1.2``.
+were built from the ECO layout of commit 1732b79 and stand in ``views/release_1.2``. The
+patch, the script, the configuration and these views left the tree with release 1.3, and
+release 1.2 is built from commit 7386685.
 ``make signoff`` on a clean clone of commit 181be66 (run 9) rebuilt release 1.1 and the
 ECO on it, gave SIGNOFF PASS for both configurations with every script passing, and
 ``make release SIGNOFF_CONFIG=signoff/xsw_eco1.toml`` passed the release bars on that
