@@ -470,6 +470,7 @@ if {!$check_spares} {
     set incomplete {}
     set spare_flops 0
     set unused 0
+    set in_use 0
     dict for {group insts} $spare_groups_found {
         set kinds {}
         foreach inst $insts {
@@ -484,7 +485,9 @@ if {!$check_spares} {
             } else {
                 lappend incomplete "$group has [plain_name $inst] of $master"
             }
-            if {![string match TIE* $master] && [load_count $inst] == 0} { incr unused }
+            if {![string match TIE* $master]} {
+                if {[load_count $inst] == 0} { incr unused } else { incr in_use }
+            }
         }
         foreach {kind count} [concat $wanted TIE 1] {
             set have [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
@@ -493,7 +496,7 @@ if {!$check_spares} {
     }
     set groups [dict size $spare_groups_found]
     verdict [expr {$groups >= $spare_low && $groups <= $spare_high}] spare-count \
-        "$groups groups, $spare_cells cells, $spare_flops flops, $unused logic cells without a load ($spare_low to $spare_high groups wanted, from $range_source)"
+        "$groups groups, $spare_cells cells, $spare_flops flops, $unused logic cells without a load and $in_use in use, counted as logic ($spare_low to $spare_high groups wanted, from $range_source)"
     verdict [expr {![llength $incomplete]}] spare-groups \
         "[llength $incomplete] faults in the make-up of the groups[expr {[llength $incomplete] ? ", such as [join [lrange $incomplete 0 2] {; }]" : ""}]"
 
