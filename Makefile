@@ -387,6 +387,12 @@ handoff-check: handoff
 	python3 scripts/check_handoff_timing.py $(HANDOFF_DIR) $(HANDOFF_CORNERS) || status=1; \
 	exit $$status
 
+# Hold cells of this layout traced to the endpoints they serve, with the endpoints below the
+# margin before each repair call (runs/hold_cells.rst); scripts/hold/hold_compare.py sets two
+# such builds side by side
+hold-probes: $(FLOW_DIR)/eco.odb
+	LAYOUT="$(LAYOUT)" scripts/hold/hold_probes.sh . $(BUILD)
+
 # ECO 2 on release 1.3: DROP_STATUS bits 21:16 and metal revision 1, in metal alone
 # The patch changes the RTL, the reference model, the bench and the interface of a copy under
 # ECO2, and the ECO scripts change release 1.3's final database. The copy is synthesized and
@@ -408,7 +414,7 @@ ECO2_COMMIT := $(shell git log -1 --format=%h -- $(ECO2_INPUTS))$(if $(shell git
 ECO2_MAKE = $(MAKE) BUILD=$(ECO2) ECO2=$(ECO2) START_FLOW=$(START_FLOW) DESIGN=$(ECO2_DESIGN) \
     SIGNOFF_CONFIG=$(ECO2_CONFIG) SIGNOFF_RUN_DIR=$(BUILD)/signoff/xsw_eco2 LAYOUT_COMMIT="$(ECO2_COMMIT)"
 
-.PHONY: eco2 eco2-src eco2-synth eco2-layout eco2-handoff eco2-views eco2-checks eco2-ci-function
+.PHONY: hold-probes eco2 eco2-src eco2-synth eco2-layout eco2-handoff eco2-views eco2-checks eco2-ci-function
 
 eco2-src: $(ECO2_DESIGN)
 
