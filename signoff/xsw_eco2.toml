@@ -48,3 +48,58 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 260
+
+# Mutants of the new logic, planted in the patched copy; each must fail the bench's directed
+# run of the drop status bits
+
+[[fault]]
+patch = "eco/eco2/faults/01_every_drop.patch"
+fails = "bench:run/test=drop_status"
+
+[[fault]]
+patch = "eco/eco2/faults/02_overflow_drop.patch"
+fails = "bench:run/test=drop_status"
+
+[[fault]]
+patch = "eco/eco2/faults/03_full_drop.patch"
+fails = "bench:run/test=drop_status"
+
+[[fault]]
+patch = "eco/eco2/faults/04_not_sticky.patch"
+fails = "bench:run/test=drop_status"
+
+[[fault]]
+patch = "eco/eco2/faults/05_clear_wins.patch"
+fails = "bench:run/test=drop_status"
+
+[[fault]]
+patch = "eco/eco2/faults/06_ports_swapped.patch"
+fails = "bench:run/test=drop_status"
+
+[[fault]]
+patch = "eco/eco2/faults/07_no_reset.patch"
+fails = "bench:run/test=drop_status"
+
+[[fault]]
+patch = "eco/eco2/faults/08_not_read_back.patch"
+fails = "bench:run/test=drop_status"
+
+[[fault]]
+patch = "eco/eco2/faults/09_overflow_clear_from_21_16.patch"
+fails = "bench:run/test=drop_status"
+
+[[fault]]
+patch = "eco/eco2/faults/10_metal_revision_zero.patch"
+fails = "bench:run/test=drop_status"
+
+[[fault]]
+patch = "eco/eco2/faults/11_full_clear_from_21_16.patch"
+fails = "bench:run/test=drop_status"
+
+[[fault]]
+patch = "eco/eco2/faults/12_dest_clear_from_5_0.patch"
+fails = "bench:run/test=drop_status"
+
+[[fault]]
+patch = "eco/eco2/faults/13_set_one_edge_late.patch"
+fails = "bench:run/test=drop_status"

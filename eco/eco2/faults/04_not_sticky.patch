@@ -1,0 +1,15 @@
+deliberate fault of ECO 2: bits 21:16 not sticky, the kept term removed.
+It must make +test=drop_status fail.
+
+--- a/build/eco2/src/rtl/xsw_regs.sv
++++ b/build/eco2/src/rtl/xsw_regs.sv
+@@ -438,8 +438,7 @@
+     if (!rst_n)
+       dest_status <= '0;
+     else
+-      dest_status <= (drop & ~drop_overflow & ~drop_full)
+-                     | (dest_status & ~({6{write && is_drop_status}} & req_wdata[21:16]));
++      dest_status <= (drop & ~drop_overflow & ~drop_full);
+   end
+ 
+   // Drop and parity counters

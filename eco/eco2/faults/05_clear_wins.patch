@@ -1,0 +1,16 @@
+deliberate fault of ECO 2: a clearing write wins over a drop in the same cycle.
+It must make +test=drop_status fail.
+
+--- a/build/eco2/src/rtl/xsw_regs.sv
++++ b/build/eco2/src/rtl/xsw_regs.sv
+@@ -438,8 +438,8 @@
+     if (!rst_n)
+       dest_status <= '0;
+     else
+-      dest_status <= (drop & ~drop_overflow & ~drop_full)
+-                     | (dest_status & ~({6{write && is_drop_status}} & req_wdata[21:16]));
++      dest_status <= ((drop & ~drop_overflow & ~drop_full) | dest_status)
++                     & ~({6{write && is_drop_status}} & req_wdata[21:16]);
+   end
+ 
+   // Drop and parity counters
