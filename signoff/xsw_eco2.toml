@@ -103,3 +103,21 @@ fails = "bench:run/test=drop_status"
 [[fault]]
 patch = "eco/eco2/faults/13_set_one_edge_late.patch"
 fails = "bench:run/test=drop_status"
+
+# Committed hand-off views of release 1.4, rebuilt by make eco2-handoff and copied by
+# make eco2-views
+[[rebuilt]]
+committed = "views/release_1.4/xsw.lef"
+built = "build/eco2/handoff/xsw.lef"
+
+[[rebuilt]]
+committed = "views/release_1.4/xsw_func_SS.lib"
+built = "build/eco2/handoff/xsw_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/release_1.4/xsw_func_TT.lib"
+built = "build/eco2/handoff/xsw_func_TT.lib"
+
+[[rebuilt]]
+committed = "views/release_1.4/xsw_func_FF.lib"
+built = "build/eco2/handoff/xsw_func_FF.lib"
