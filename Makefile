@@ -414,13 +414,18 @@ ECO2_COMMIT := $(shell git log -1 --format=%h -- $(ECO2_INPUTS))$(if $(shell git
 ECO2_MAKE = $(MAKE) BUILD=$(ECO2) ECO2=$(ECO2) START_FLOW=$(START_FLOW) DESIGN=$(ECO2_DESIGN) \
     SIGNOFF_CONFIG=$(ECO2_CONFIG) SIGNOFF_RUN_DIR=$(BUILD)/signoff/xsw_eco2 LAYOUT_COMMIT="$(ECO2_COMMIT)"
 
-.PHONY: hold-probes eco2 eco2-src eco2-synth eco2-layout eco2-handoff eco2-views eco2-checks eco2-ci-function
+.PHONY: hold-probes eco2-ci-layout eco2 eco2-src eco2-synth eco2-layout eco2-handoff eco2-views eco2-checks eco2-ci-function
 
 eco2-src: $(ECO2_DESIGN)
 
 # CI's function groups, but coverage, for the ECO configuration on the patched copy
 eco2-ci-function: $(ECO2_DESIGN)
 	signoff run $(ECO2_CONFIG) --only lock,design,bench,mutants -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci_eco2_function
+
+# CI's check that the ECO changes metal alone: release 1.3's layout, the ECO on it, and the
+# frozen comparison with its goals
+eco2-ci-layout: $(ECO2_FLOW)/final.odb
+	signoff run $(ECO2_CONFIG) --only frozen,goals --out $(BUILD)/signoff/ci_eco2_frozen
 
 $(ECO2)/stamps/src.sha: $(ECO2_PATCH) $(ECO2_SOURCES) scripts/eco_design.py FORCE
 	$(content_stamp)
