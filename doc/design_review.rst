@@ -516,6 +516,118 @@ showed.
        they have done their work by then, and stops unless it finds all eight.
      - Sign-off ``lvs``
 
+Review of ECO 2
+---------------
+
+ECO 2 adds ``DROP_STATUS`` bits 21:16 (a drop for destination 6 or 7 or a disabled queue)
+and metal revision 1 to release 1.3, in metal alone. The plan was reviewed with the
+requirements, the plan, the interface, the RTL of the register file and the buffer, the
+constraints, the sign-off settings and the release 1.3 record (E2-1 to E2-5). The rows from
+E2-6 on came up while the change was built and run. The runs named here are those of the
+patched copy's bench, in which ``+test=drop_status`` starts with the ``overflow`` run's
+sequence and takes its place in the run list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E2-1
+     - Serious
+     - Bits 18, 19 and 21 of the response have no read data but the table's, so a
+       read-back term ``select & bit`` needs the whole response select (address,
+       access state, rejection, core reset). Without it, port 2's bit set and a write
+       of 0x1 to ``DROP_STATUS`` loads 1 into ``ack_rdata[18]`` where the RTL loads 0,
+       and a core reset during the read does the same. Built from register outputs,
+       the select was estimated at 118 ps in dense groups against 100.9 ps of slack.
+     - The select is taken from two existing nets whose function the net query
+       proved exhaustively: a plain read out of reset (the response's gating, with the
+       core reset in it) and the ``DROP_STATUS`` word decode, joined by one spare NOR2
+       beside ``ack_rdata``. Each bit's term is formed in its status group and enters
+       the response D through one XNOR2, since the RTL loads 0 in these bits on a
+       ``DROP_STATUS`` read. At SS on global-route parasitics the worst response bit
+       (16) went from +119.1 to +74.3 ps in the path-delay group; sign-off's worst
+       path stayed the ``ack_err`` crossing.
+     - Sign-off ``equiv`` and ``rtl`` of ``xsw_eco2``; ``slack``; run ``read_cut``
+       for a core reset during the read, which fails for E2-9 and is outside the
+       run list
+   * - E2-2
+     - Minor
+     - The spare gates, the revision ties and their nets are dont_touch, and the
+       database refuses a connect or disconnect on them.
+     - ``flow/eco2.tcl`` lifts dont_touch on each cell and net it changes, keeps the
+       list, and sets it again at the end (64 cells and 16 nets).
+     - ECO stage log; sign-off ``frozen``
+   * - E2-3
+     - Minor
+     - The status clock gate's enable has no ``drop``, so bits in the gated status
+       block would miss a destination drop that sets nothing else, while the spare
+       flop on the trunk sets it.
+     - The patched RTL gives the six bits their own ungated block on ``clk``.
+     - ``+test=drop_status`` (destination drops alone); sign-off ``equiv``
+   * - E2-4
+     - Minor
+     - A diff of the resynthesized copy against the routed netlist (hold cells, repair
+       buffers, scan, tie repair) has no one-to-one mapping.
+     - The change is mapped by hand from the RTL diff onto named registers and onto
+       nets found by function. Equivalence proves it.
+     - Sign-off ``equiv`` and ``rtl`` of ``xsw_eco2``
+   * - E2-5
+     - Minor
+     - The plan said that ``DROP_CNT`` clears on a read and that release 1.3's worst
+       path starts at the bridge's held flops.
+     - Both corrected in the plan. The model follows the interface.
+     - ``+test=drop_status`` against the model
+   * - E2-6
+     - Minor
+     - The model's ``DROP_STATUS`` clear mask packed bits 13:8 next to 5:0, so a write
+       of one to bit 8+N cleared the model's bit 6+N, and bits 12 and 13 were never
+       cleared. The runs of release 1.3 pass with it, so none of them clears a set
+       full-region bit where the error would show. Found by reading the model.
+     - The patched model places each field at its bit. The release 1.3 model is not
+       changed.
+     - ``+test=drop_status`` (every bit cleared alone)
+   * - E2-7
+     - Minor
+     - The first ECO layout moved revision bit 0 to the high tie and left the low tie
+       with no net, and ``frozen`` counted it as a removed cell (``cells_removed`` 1).
+     - The low tie takes the high tie's stub net, so both keep a net.
+     - Sign-off ``frozen`` (``cells_removed`` 0)
+   * - E2-8
+     - Minor
+     - The first net query matched on random vectors alone and kept nets that differ
+       from the core reset only when a dozen other registers are all zero. Two seeds
+       gave different lists, and a spare could have been tied to such a net.
+     - ``scripts/net_function.py`` keeps a net only when its cone reads nothing but
+       the query's own registers and ports, and proves it equal on every assignment
+       of them.
+     - Two seeds give the same lists; sign-off ``equiv``
+   * - E2-9
+     - Serious
+     - A core reset that falls in the last ``pclk`` period of an APB access does not
+       end it with ``apb_pslverr``, against the interface's Reset section. The bridge
+       decides from its synchronized reset status, which lags by two ``pclk`` edges:
+       it takes the acknowledge still in flight and the error bit and data that the
+       reset has cleared (zero), or, within the last ``clk`` period, the data loaded
+       before the reset (0x003F_0000 in the run). This is in the bridge of every
+       release up to 1.3, not in ECO 2.
+     - Open. It needs a change of the bridge, so a new set of base layers. The
+       interface states it as a known deviation.
+     - ``+test=read_cut`` fails (12 of 17 cuts), outside the run list; the RTL of
+       release 1.3 fails the same cuts
+   * - E2-10
+     - Minor
+     - The make target that proves the ECO netlist with the project's own equivalence
+       job did not decide it: the 95 spare flops have no partner in the RTL, and the
+       search used up its 900 s.
+     - The ECO netlist is proved by sign-off's ``equiv`` and ``rtl`` checks, and
+       ``make eco2`` no longer runs the project's job on it.
+     - Sign-off ``equiv`` and ``rtl`` of ``xsw_eco2``
+
 Weaknesses left open
 --------------------
 
@@ -560,3 +672,26 @@ Weaknesses left open
        read was not run.
      - Closed in release 1.3 (R13-10).
      - ``+test=parity_inject``; fault 14
+   * - W-4
+     - Serious
+     - A core reset in the last ``pclk`` period of an APB access is answered without
+       ``apb_pslverr`` (E2-9).
+     - The bridge of every release so far. A fix needs new base layers.
+     - ``+test=read_cut`` in the ECO 2 bench fails, outside the run list
+   * - W-5
+     - Minor
+     - The model takes any value that a register held while a read was open as its
+       answer, also when a core reset cuts the read, and either outcome for a drop in
+       the cycle of a ``DROP_STATUS`` clear or for a beat dropped for a full FIFO and a
+       full region at once.
+     - Only the ``drop_status`` run's own checks catch a clear that wins over the
+       event (fault 05) and bits set one edge late (fault 13), and only
+       ``read_cut``'s own check sees the data of E2-9.
+     - ``+test=drop_status`` and ``+test=read_cut`` checks of their own
+   * - W-6
+     - Minor
+     - The testbench README's command for running one run by hand no longer builds,
+       since it has no models of the tie cells that release 1.3 added.
+     - The make targets and the sign-off runs take the cells from the kit and are not
+       affected.
+     - Not checked otherwise

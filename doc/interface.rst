@@ -171,6 +171,12 @@ An access that is open when ``rst_n`` falls, from its setup phase to its end,
 ends with ``apb_pslverr``, and the core does not execute it. This holds for a
 core reset of any length, shorter than a ``pclk`` period included.
 
+Releases up to 1.4 deviate from this in the last ``pclk`` period of an access. A
+core reset that falls there can end the access without ``apb_pslverr``: a read
+then returns zero, or, when the reset falls within the last ``clk`` period, the
+value read before the reset. Software that resets the core while an access may be
+open should discard that access's answer.
+
 APB access
 ----------
 
@@ -342,6 +348,11 @@ by one, so the first metal-only release on base revision 1 reads 0x5853_5711.
    * - 1.3
      - 0x5853_5710
      - Base revision 1, metal revision 0
+   * - 1.4
+     - 0x5853_5711
+     - Base revision 1, metal revision 1: release 1.3's base layers, with
+       ``DROP_STATUS`` bits 21:16 (drops for destination 6 or 7 or a disabled
+       queue) in spare cells
 
 Ports and queues
 ----------------
