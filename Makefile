@@ -274,10 +274,12 @@ dense-slack: $(FLOW_DIR)/final.odb
 # Spare groups of the final layout with their reach, over the cell density before fillers (matplotlib)
 SPARE_MAP ?= $(BUILD)/spare_map.png
 .PHONY: spare-map
+# An ECO layout takes the density of its start and labels the groups that it drew on.
+SPARE_MAP_USED = $(wildcard $(FLOW_DIR)/eco2_mapping.txt)
 spare-map: $(FLOW_DIR)/final.odb
-	python3 scripts/spare_map.py $(FLOW_DIR)/global_route.def $(FLOW_DIR)/final.def $(FLOW_DIR)/spares.txt $(SPARE_MAP) \
+	python3 scripts/spare_map.py $(START_FLOW)/global_route.def $(FLOW_DIR)/final.def $(FLOW_DIR)/spares.txt $(SPARE_MAP) \
 	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef --keepout $(FLOW_DIR)/keepout.txt \
-	    --title "Spare cells of the final layout, $(LAYOUT_COMMIT)"
+	    --title "Spare cells of the final layout, $(LAYOUT_COMMIT)" $(if $(SPARE_MAP_USED),--used $(SPARE_MAP_USED))
 
 # Maps of both rails at full load and 1.25 times full load, from the pin voltages of the last
 # whole sign-off run (make ir-map IR_MAP_RUN="run 2" names the run in the title)

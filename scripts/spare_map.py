@@ -69,6 +69,8 @@ def main():
     parser.add_argument("--keepout", required=True)
     parser.add_argument("--reach", type=float, nargs=2, default=(25.0, 12.5), metavar=("PLAIN", "DENSE"))
     parser.add_argument("--title", default="")
+    parser.add_argument("--used", help="a change's mapping (function | spare cells | group | distance), "
+                        "whose groups are labelled with the cells they gave")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef_dir)
@@ -97,6 +99,25 @@ def main():
         fail(f"{args.keepout}: unreadable keep-out")
     axes.add_patch(Rectangle((kx0, ky0), kx1 - kx0, ky1 - ky0, fill=False, edgecolor="black", lw=1.2))
 
+    # Spares that a change has put to use, by group
+    used = defaultdict(int)
+    if args.used:
+        try:
+            lines = open(args.used).read().splitlines()
+        except OSError as error:
+            fail(f"{args.used}: {error.strerror}")
+        for line in lines:
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = [field.strip() for field in line.split("|")]
+            if len(fields) == 2:
+                continue
+            if len(fields) != 4 or fields[2] not in groups:
+                fail(f"{args.used}: unparsed line '{line}'")
+            used[fields[2]] += len(fields[1].split())
+        if not used:
+            fail(f"{args.used}: no spare in use")
+
     # Groups at the mean of their cells, with their reach
     for group, places in sorted(groups.items()):
         x = sum(place[0] for place in places) / len(places)
@@ -105,16 +126,22 @@ def main():
         reach = args.reach[1] if dense[group] else args.reach[0]
         axes.add_patch(Circle((x, y), reach, fill=False, edgecolor=colour, lw=0.4, alpha=0.5))
         axes.plot(x, y, marker="^" if dense[group] else "o", markersize=3.5, color=colour, ls="none")
+        if used[group]:
+            axes.plot(x, y, marker="s", markersize=6, markerfacecolor="none", color="#10a040", ls="none")
+            axes.annotate(str(used[group]), (x, y), xytext=(3, 3), textcoords="offset points", fontsize=5,
+                          color="#10a040")
     axes.set_xlim(x0, x1)
     axes.set_ylim(y0, y1)
     axes.set_xlabel("x (um)")
     axes.set_ylabel("y (um)")
     count = sum(dense.values())
-    axes.set_title(f"{args.title}\n{len(groups)} spare groups, {count} of them dense", fontsize=9)
+    groups_used = sum(1 for count in used.values() if count)
+    in_use = f", {sum(used.values())} cells in use in {groups_used} groups" if groups_used else ""
+    axes.set_title(f"{args.title}\n{len(groups)} spare groups, {count} of them dense{in_use}", fontsize=9)
     bar = figure.colorbar(image, ax=axes, fraction=0.05, pad=0.02)
     bar.set_label(f"cell area per {BIN_UM:g} um bin")
     figure.text(0.01, 0.005, "scripts/spare_map.py: groups blue (reach 25 um), dense groups red (12.5 um), "
-                "macros blue, keep-out black", fontsize=5.5)
+                "macros blue, keep-out black" + (", in use green" if args.used else ""), fontsize=5.5)
     figure.tight_layout()
     figure.savefig(args.out)
     print(f"SPARE MAP: {args.out}, {len(groups)} groups, {count} dense, {len(cells)} cells")
