@@ -15,19 +15,3 @@ xsw,setup_slack_ns,0.064953
 xsw,synth_cells,51136
 xsw,timed_endpoints,89645
 xsw,wire_length_um,962988
-xsw_eco1,bench_port_gbps,100
-xsw_eco1,bench_window_end_ns,22700
-xsw_eco1,bench_window_start_ns,21881
-xsw_eco1,cell_area_um2,11268.6
-xsw_eco1,core_area_um2,58604.6
-xsw_eco1,die_area_um2,59719.7
-xsw_eco1,excepted_endpoints,58528
-xsw_eco1,exceptions,12
-xsw_eco1,hold_slack_ns,0.008865
-xsw_eco1,max_delays_ns,10.9143
-xsw_eco1,period_ns,0.914286
-xsw_eco1,power_mw,96.9329
-xsw_eco1,setup_slack_ns,0.087288
-xsw_eco1,synth_cells,51175
-xsw_eco1,timed_endpoints,89640
-xsw_eco1,wire_length_um,953232
