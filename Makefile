@@ -103,6 +103,7 @@ $(FLOW_DIR)/%.odb: $(STAMPS)/%.sha
 	@grep -E "^(Outline|Floorplan|Scan|Grid|Cells|worst|tns|Design area)" $(FLOW_DIR)/$*.log || true
 
 $(FLOW_DIR)/sources_VDD.csv $(FLOW_DIR)/sources_VSS.csv: $(FLOW_DIR)/pdn.odb
+$(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb ;
 
 # GDS of the final DEF with the kit's cell layouts, and its picture
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
