@@ -426,9 +426,10 @@ eco2-ci-function: $(ECO2_DESIGN)
 	signoff run $(ECO2_CONFIG) --only lock,design,bench,mutants -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci_eco2_function
 
 # CI's check that the ECO changes metal alone: release 1.3's layout, the ECO on it, and the
-# frozen comparison with its goals
-eco2-ci-layout: $(ECO2_FLOW)/final.odb
-	signoff run $(ECO2_CONFIG) --only frozen,goals --out $(BUILD)/signoff/ci_eco2_frozen
+# frozen comparison with its goals, which also take the die area and the bench's throughput
+eco2-ci-layout: $(ECO2_FLOW)/final.odb $(ECO2_DESIGN)
+	signoff run $(ECO2_CONFIG) --only frozen,placement,bench,goals -j $(CI_FUNCTION_JOBS) \
+	    --out $(BUILD)/signoff/ci_eco2_frozen
 
 $(ECO2)/stamps/src.sha: $(ECO2_PATCH) $(ECO2_SOURCES) scripts/eco_design.py FORCE
 	$(content_stamp)
