@@ -58,3 +58,8 @@ release13_b2,eco,57.9,0,9.1,0,,31705,flow of ef99322 (spare margins; room beside
 release13_run12,signoff func,65.0,0,8.8,0,0,31705,make signoff on a clean clone of 30a5aa7 (SIGNOFF PASS; every script passed)
 release13_run12,signoff shift,3087.7,,8.8,0,0,31705,make signoff on a clean clone of 30a5aa7 (SIGNOFF PASS)
 release13_run13,signoff release,65.0,0,8.8,0,0,31705,make release on run 12's layout at 30a5aa7 (SIGNOFF PASS with the release bars)
+eco2_fc960f0,eco2 global route,51.0,0,10.0,,,31705,ECO 2 connection stage of fc960f0 on release 1.3's final database (global-route parasitics)
+eco2_fc960f0,eco2 detailed route,57.8,0,9.1,,0,31705,ECO 2 routing stage of fc960f0 (the flow's extraction)
+eco2_run14,signoff func,64.9,0,8.8,,0,31705,make signoff on a clean clone of 419a1c2 (SIGNOFF PASS for xsw and xsw_eco2; every script passed on both layouts)
+eco2_run14,signoff shift,3087.7,,8.8,,0,31705,make signoff on a clean clone of 419a1c2 (SIGNOFF PASS xsw_eco2)
+eco2_run15,signoff release,64.9,0,8.8,,0,31705,make release SIGNOFF_CONFIG=signoff/xsw_eco2.toml on run 14's layout at 419a1c2 (SIGNOFF PASS with the release bars)
