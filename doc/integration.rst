@@ -20,6 +20,13 @@ What differs for a top: the timing abstracts in ``views``, the scan chain length
 (section "Scan"), the clock arrivals (section "Clocks"), ``ID`` and the spare cells
 (section "Revision and spare cells"). Release 1.2 is built from commit 7386685.
 
+Release 1.4 is release 1.3 with ECO 2 made in metal alone: ``DROP_STATUS`` bits 21:16 and
+metal revision 1 (``ID`` reads 0x5853_5711). Its cells, their places, the pins, the
+outline and the clock tree are release 1.3's, and its LEF (``views/release_1.4``) equals
+release 1.3's but for the commit in the header. For a top it changes the timing
+abstracts, ``ID`` and the spare cells left (section "Revision and spare cells"); the scan
+chains and the clock arrivals are release 1.3's.
+
 Outline and layers
 ------------------
 
@@ -189,7 +196,9 @@ Reset alone             Behaviour
                         Ports and queues are disabled, queues are empty and the slot
                         table has no valid bank, but both banks keep their entries. An
                         APB access open at the time ends with ``apb_pslverr`` and is not
-                        executed.
+                        executed, except in its last ``pclk`` period, where every release
+                        so far may end it without the error (a read then returns zero or
+                        the value read before the reset).
 ``rst_n`` released      The core leaves reset at the second ``clk`` edge. APB accesses
                         end with ``apb_pslverr`` until the release has crossed to
                         ``pclk`` and back, so software may poll ``ID`` until it reads
@@ -292,7 +301,7 @@ of port budgets. Run 12 passed the shift mode with +3.09 ns of setup slack at SS
 Revision and spare cells
 ------------------------
 
-``ID`` (0x000) reads 0x5853_5710 in release 1.3. Bits 31:8 are the constant 0x585357,
+``ID`` (0x000) reads 0x5853_5710 in release 1.3 and 0x5853_5711 in release 1.4. Bits 31:8 are the constant 0x585357,
 bits 7:4 the base revision (1, from the RTL) and bits 3:0 the metal revision (0).
 Releases 1.1 and 1.2 read 0x5853_5701. Each metal revision bit comes from its own low tie
 cell, ``u_regs.u_revision.u_metal_0`` to ``3``, and a high tie with no load stands beside
@@ -307,6 +316,14 @@ all their inputs. Every standard cell is within 25 um of a group. Over the regis
 pitch, every cell there is within 12.5 um of one, and the gates are x2 (AOI22 and OAI22
 stay x1, which is all the kit has). ``runs/spares_release_1.3.png`` shows where they
 stand, and ``runs/spares_release_1.3.txt`` lists every spare with its place.
+
+Release 1.4 (ECO 2) moved metal revision bit 0 to ``u_alt_0`` and put 74 spares to use,
+all in 14 dense groups: the register file west of the keep-out and the groups beside the
+six ports' drop flags (``runs/spares_release_1.4.png`` marks them, and record "ECO 2" lists
+each cell). Left are 1,161 spares (148.5 um2): 178 NAND2, 171 NOR2, 89 AOI22, 95 OAI22, 95
+XOR2, 89 XNOR2, 177 inverters, 89 buffers, 89 flops (38 of them in dense groups) and 89
+ties. All 51 plain groups and 30 of the 44 dense groups are untouched. The six flops in use
+hold bits 21:16 of ``DROP_STATUS`` and are not scan-tested.
 
 A metal-only change can use any spare gate, the spare flops and the revision ties. The
 spare flops are clocked from the ungated ``clk`` trunk, balanced with the other ungated

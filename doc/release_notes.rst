@@ -1,6 +1,60 @@
 Manosque-XSW releases
 =====================
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with ECO 2, made in metal alone on release 1.3's routed
+database: ``DROP_STATUS`` bits 21:16 and metal revision 1. ``make signoff`` on a clean
+clone of commit 419a1c2 (run 14) rebuilt release 1.3, the ECO on it and the views of both
+and gave SIGNOFF PASS for both configurations with every script passing, and ``make
+release SIGNOFF_CONFIG=signoff/xsw_eco2.toml`` passed the release bars on that layout
+(run 15), with run 14's record compared, 18 of 18 figures. The views in
+``views/release_1.4`` are those of the ECO layout of commit fc960f0, which run 14 rebuilt
+and compared. The release itself is the commit that contains this note (record "ECO 2").
+
+What changed against release 1.3:
+
+- ``DROP_STATUS`` bit 16+N is set when a beat of ingress N is dropped because its
+  destination is 6 or 7 or its queue is disabled. The bits are sticky and cleared by
+  writing one, a new drop wins over a clearing write in the same cycle, they are set at
+  the edge that counts the beat in ``DROP_CNT[N]`` and they are cleared by a core reset.
+  A drop for overflow or a full region does not set them.
+- ``ID`` reads 0x5853_5711 (metal revision 1).
+- The cells, their places, the pins, the outline and the clock tree are release 1.3's.
+  The LEF equals release 1.3's but for the commit in its header, and the scan chains and
+  the clock arrivals are unchanged. The timing abstracts, the netlist, the SPEF and the GDS
+  are new.
+- 74 spare cells are in use, 1,161 are left (Manosque-XSW integration notes, section
+  "Revision and spare cells").
+
+========================================  ===================  ==================================
+Figure                                    Limit                Run 14 (release 1.4)
+========================================  ===================  ==================================
+Sign-off verdict                          SIGNOFF PASS         SIGNOFF PASS, 31 checks passed;
+                                                               release bars pass (run 15)
+Metal-only change (``frozen``)            0 cells added,       0, 0, 0, 0; 126 nets rerouted
+                                          removed, moved,      (at most 260)
+                                          resized
+Setup slack, func (SS, TT, FF)            >= 0                 +64.9, +227.2, +289.7 ps
+Hold slack, func (SS, TT, FF)             >= 0                 +29.5, +16.6, +8.8 ps
+Setup slack, shift at SS                  >= 0 at 10 ns        +3.09 ns
+Read-back setup at SS (dense areas)                            +86.3 ps (``ack_rdata[16]``)
+clk register skew at SS                                        140.4 ps
+Static IR drop at full load               at most 2.4%         VSS 2.09%, VDD 1.47%
+Idle and two-port cell power              15%, 45%             11.58%, 40.07% of 24.956 mW
+Spare cells                                                    74 in use, 1,161 left
+Bench, port throughput                    100.000 Gb/s         100.000 Gb/s
+Faults of the drop status bits            caught               13 of 13
+========================================  ===================  ==================================
+
+Known weaknesses added by this release: the six new status flops and their logic are not
+scan-tested, and the project's own equivalence job did not decide the ECO netlist, which
+sign-off's ``equiv`` and ``rtl`` prove. While ECO 2 was tested, a fault of every release
+so far came up: a core reset in the last ``pclk`` period of an APB access can end it
+without ``apb_pslverr`` (design review E2-9, interface section "Reset"). The bench run
+that shows it stays outside the sign-off run list.
+
 Release 1.3
 -----------
 

@@ -719,6 +719,15 @@ cell of ``xsw_revision`` (``u_regs.u_revision.u_metal_0`` to ``3``). They are ke
 through the tie repair, which would otherwise give their load a new tie cell, and a high
 tie with no load (``u_regs.u_revision.u_alt_0`` to ``3``) is placed beside each.
 
+ECO 2 (release 1.4) is the first change made this way. The six ``DROP_STATUS`` bits
+21:16 take a spare flop each in the register file, with four gates in front of D that
+hold the set, the kept value and the core reset, and their set terms are formed beside
+each port's drop flags and sent on one wire. The read-back enters the response register's
+D through one XNOR2 beside it. The read and clear selects come from existing nets proved
+to carry exactly those functions. The change took 68 spare gates and flops from 14 dense
+groups, and the read-back's worst endpoint kept 86 ps of setup slack at SS (record
+"ECO 2").
+
 Timing budgets
 ~~~~~~~~~~~~~~
 
