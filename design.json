@@ -65,8 +65,8 @@
       "+test=resets",
       "+test=swap",
       "+test=queues",
-      "+test=overflow",
       "+test=parity_inject",
+      "+test=drop_status",
       "+test=bist",
       "+test=monitors",
       "+test=mesh",

@@ -219,7 +219,7 @@ zero).
      - ``ID``
      - RO
      - 31:8 constant 0x585357. 7:4 base revision, 1 in this release. 3:0
-       metal revision, 0 in this release. ID reads 0x5853_5710. See
+       metal revision, 1 in this release. ID reads 0x5853_5711. See
        Revisions.
    * - 0x004
      - ``PORT_EN``
@@ -253,7 +253,11 @@ zero).
      - ``DROP_STATUS``
      - W1C
      - 5:0 staging FIFO overflow at port N, 13:8 beat dropped because its
-       queue region was full at port N. Sticky.
+       queue region was full at port N, 21:16 beat of ingress N dropped
+       because its destination is 6 or 7 or its queue is disabled. Sticky.
+       A bit of 21:16 is set at the edge that counts the beat in
+       ``DROP_CNT[N]``, the same edge that sets bits 5:0 and 13:8 for their
+       drops; a drop for overflow or a full region does not set it.
    * - 0x01C
      - ``PERR_STATUS``
      - W1C

@@ -19,7 +19,7 @@ package xsw_model_pkg;
   localparam logic [65:0] ERROR_BLOCK = {64'h3C78_F1E3_C78F_1E1E, 2'b10};
   localparam logic [263:0] IDLE_BEAT = {4{IDLE_BLOCK}};
   localparam logic [263:0] ERROR_BEAT = {4{ERROR_BLOCK}};
-  localparam logic [31:0] ID_VALUE = 32'h5853_5710;  // base revision 1, metal revision 0
+  localparam logic [31:0] ID_VALUE = 32'h5853_5711;  // base revision 1, metal revision 1
 
   // Register addresses
   localparam int A_ID = 'h000;
@@ -276,8 +276,8 @@ package xsw_model_pkg;
     int region_size[6][6];
     bit [5:0] perr_inject;
     bit [5:0] sideband_inject;
-    bit [13:0] drop_must;
-    bit [13:0] drop_may;
+    bit [21:0] drop_must;
+    bit [21:0] drop_may;
     bit [5:0] perr_must;
     bit [5:0] perr_may;
     // Counters are kept as the lowest and highest value the pins allow
@@ -380,7 +380,7 @@ package xsw_model_pkg;
     bit bist_window;
     bit drop_clearing[6];
     bit perr_clearing[6];
-    bit [13:0] drop_clear_mask;
+    bit [21:0] drop_clear_mask;
     bit [5:0] perr_clear_mask;
     bit mon_window[MON_LIMIT];
     int mon_alt_ingress[MON_LIMIT];
@@ -870,6 +870,7 @@ package xsw_model_pkg;
       if (dest < 6 && arrival_guard[p][dest])
         error($sformatf("bench: beat for queue (%0d,%0d) while its enable is being written", p, dest));
       if (dest >= 6 || !queue_en[p][dest]) begin
+        set_drop_status(16 + p, 1'b1);
         count_drop(p);
         drops_total[p]++;
         return;
@@ -1126,8 +1127,8 @@ package xsw_model_pkg;
         R_CYCLE: x.lo = 32'((now - r_edge) % STAMP_MODULUS);
         R_PERR_INJECT: x.lo = {18'b0, sideband_inject, 2'b00, perr_inject};
         R_DROP_STATUS: begin
-          x.lo = {18'b0, drop_must[13:8], 2'b0, drop_must[5:0]};
-          x.dc = {18'b0, drop_may[13:8], 2'b0, drop_may[5:0]} & ~x.lo;
+          x.lo = {10'b0, drop_must[21:16], 2'b0, drop_must[13:8], 2'b0, drop_must[5:0]};
+          x.dc = {10'b0, drop_may[21:16], 2'b0, drop_may[13:8], 2'b0, drop_may[5:0]} & ~x.lo;
         end
         R_PERR_STATUS: begin
           x.lo = 32'(perr_must);
@@ -1303,7 +1304,7 @@ package xsw_model_pkg;
           perr_hi[r.index] = 0;
         end
         R_DROP_STATUS: begin
-          drop_clear_mask = {data[13:8], data[5:0]};
+          drop_clear_mask = {data[21:16], 2'b0, data[13:8], 2'b0, data[5:0]};
           drop_must &= ~drop_clear_mask;
           drop_may &= ~drop_clear_mask;
         end

@@ -136,6 +136,7 @@ module xsw_regs #(
   logic [5:0]  overflow_status;
   logic [5:0]  full_status;
   logic [5:0]  perr_status;
+  logic [5:0]  dest_status;
   logic [15:0] drop_count [6];
   logic [15:0] perr_count [6];
 
@@ -429,6 +430,18 @@ module xsw_regs #(
     end
   end
 
+  // Drops for an illegal destination (6 or 7) or a disabled queue, bits 21:16. The buffer's
+  // drop flag without its overflow and full-region flags gives exactly this reason, since both
+  // of those require an open queue. The status clock gate's enable has no drop, so these bits
+  // have their own ungated block; a new event wins over a clearing write in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      dest_status <= '0;
+    else
+      dest_status <= (drop & ~drop_overflow & ~drop_full)
+                     | (dest_status & ~({6{write && is_drop_status}} & req_wdata[21:16]));
+  end
+
   // Drop and parity counters
   // A clearing write wins over an increment in the same cycle.
   for (genvar port = 0; port < 6; port++) begin : g_counter
@@ -496,7 +509,7 @@ module xsw_regs #(
     if (is_inject)
       read_value[13:0] = {sideband_inject, 2'b00, inject};
     if (is_drop_status)
-      read_value[13:0] = {full_status, 2'b00, overflow_status};
+      read_value[21:0] = {dest_status, 2'b00, full_status, 2'b00, overflow_status};
     if (is_perr_status)
       read_value[5:0] = perr_status;
     if (is_bist_ctrl)

@@ -1502,6 +1502,325 @@ module xsw_tb;
     check(taken > 0 && rejected > 0, "the sweep did not cross from taken to rejected writes");
   endtask
 
+  // Drop status
+  // Destination of a dropped beat: 6, 7 or the disabled queue (p, p+3)
+  function automatic int drop_dest(int p, int reason);
+    return reason == 0 ? 6 : reason == 1 ? 7 : (p + 3) % PORTS;
+  endfunction
+
+  function automatic string drop_reason(int reason);
+    return reason == 0 ? "destination 6" : reason == 1 ? "destination 7" : "a disabled queue";
+  endfunction
+
+  task automatic wait_edge(longint n);
+    while (edge_count < n)
+      @(negedge clk);
+  endtask
+
+  // Port p presents one beat, sampled at edge n
+  task automatic arm_beat(int p, int dest, longint n);
+    pattern_t single;
+    for (int s = 0; s < SLOTS; s++)
+      single[s] = s == model.slot_in_cycle(n);
+    src_turn[p] = 0;
+    source(p, single, '{dest});
+  endtask
+
+  task automatic send_single(int ports[$], int dests[$]);
+    longint n;
+    n = edge_count + 3;
+    foreach (ports[k])
+      arm_beat(ports[k], dests[k], n);
+    wait_edge(n);
+    foreach (ports[k])
+      stop_source(ports[k]);
+    wait_cycles(4);
+  endtask
+
+  // Every port presents in the given slots of one frame, toward queue (p, p + offset) in turn
+  task automatic frame_burst(int slots[$], int offsets[$]);
+    pattern_t flags;
+    for (int s = 0; s < SLOTS; s++)
+      flags[s] = 1'b0;
+    foreach (slots[k])
+      flags[slots[k]] = 1'b1;
+    wait_slot(8, 16);
+    for (int p = 0; p < PORTS; p++) begin
+      int dests[$];
+      dests.delete();
+      foreach (offsets[k])
+        dests.push_back((p + offsets[k]) % PORTS);
+      src_turn[p] = 0;
+      source(p, flags, dests);
+    end
+    wait_slot(34, 40);
+    stop_all_sources();
+    for (int p = 0; p < PORTS; p++)
+      wait_staging_empty(p);
+  endtask
+
+  task automatic expect_drop_status(logic [31:0] expected, string when);
+    logic [31:0] value;
+    read(A_DROP_STATUS, value);
+    check(value == expected, $sformatf("DROP_STATUS reads %h %s, expected %h", value, when, expected));
+  endtask
+
+  // clk edges seen at the first pclk edge of the access phase
+  task automatic launch_edge(output longint count);
+    @(posedge apb_penable);
+    @(posedge pclk);
+    count = edge_count;
+  endtask
+
+  // The pins do not show the edge that executes a DROP_STATUS write, but every write takes the
+  // same number of clk edges after the launch, so we measure it on a PORT_EN write that drops
+  // the ready of a spare port. Both writes start at an idle bridge.
+  task automatic write_latency(int spare, output longint latency);
+    longint launch;
+    wait_cycles(40);
+    fork
+      write(A_PORT_EN, 32'h3F & ~(32'h1 << spare));
+      begin
+        launch_edge(launch);
+        while (ing_ready[spare])
+          @(negedge clk);
+        latency = edge_count - launch;
+      end
+    join
+  endtask
+
+  // Drops set at the executing edge of a clear (port), one edge before it (port + 1) and one
+  // edge after it (port + 2)
+  task automatic clear_race(int port, int reason, output longint latency);
+    int earlier;
+    int later;
+    longint launch;
+    longint executed;
+    logic [31:0] value;
+    earlier = (port + 1) % PORTS;
+    later = (port + 2) % PORTS;
+    write_latency((port + 3) % PORTS, latency);
+    wait_cycles(40);
+    fork
+      write(A_DROP_STATUS, 32'h003F_0000);
+      begin
+        launch_edge(launch);
+        executed = launch + latency;
+        check(executed - 3 > edge_count + 1,
+              $sformatf("clear executes %0d edges after its launch, too early to place the drops", latency));
+        arm_beat(earlier, drop_dest(earlier, reason), executed - 3);
+        arm_beat(port, drop_dest(port, reason), executed - 2);
+        arm_beat(later, drop_dest(later, reason), executed - 1);
+        wait_edge(executed);
+        stop_source(earlier);
+        stop_source(port);
+        stop_source(later);
+      end
+    join
+    wait_cycles(4);
+    read(A_DROP_STATUS, value);
+    check(value[16 + port],
+          $sformatf("DROP_STATUS reads %h: the drop at port %0d lost to the clear that executed at the same edge",
+                    value, port));
+    check(value == (32'h1 << (16 + port) | 32'h1 << (16 + later)),
+          $sformatf("DROP_STATUS reads %h after a clear placed between drops of ports %0d, %0d and %0d, expected %h",
+                    value, earlier, port, later, 32'h1 << (16 + port) | 32'h1 << (16 + later)));
+    write(A_PORT_EN, 32'h3F);
+  endtask
+
+  // From the setup phase to pready, for a read at an idle bridge
+  task automatic read_span(output realtime span);
+    realtime start;
+    logic [31:0] value;
+    wait_cycles(40);
+    fork
+      read(A_DROP_STATUS, value);
+      begin
+        @(posedge apb_psel);
+        start = $realtime;
+        @(posedge apb_pready);
+        span = $realtime - start;
+      end
+    join
+  endtask
+
+  // Core resets that cut a DROP_STATUS read, from its setup phase to its last clk period
+  task automatic run_read_cut();
+    logic [31:0] value;
+    bit err;
+    int straddled;
+    realtime span;
+    real cuts[$];
+
+    // Core resets at points spread over a DROP_STATUS read, short and long ones in turn. The
+    // last three fall within a clk period of the pclk edge that would end the read. The ports
+    // are disabled first, because these resets are not moved to a falling clk edge.
+    read_span(span);
+    for (real at = 1.0; at < span - 1.0; at += 3.5)
+      cuts.push_back(at);
+    cuts.push_back(span - 0.75);
+    cuts.push_back(span - 0.45);
+    cuts.push_back(span - 0.15);
+    straddled = 0;
+    foreach (cuts[k]) begin
+      bit open;
+      int length;
+      length = k % 2 == 0 ? 2 : 12;
+      write(A_PORT_EN, 32'h3F);
+      send_single('{0, 1, 2, 3, 4, 5}, '{6, 7, 6, 7, 6, 7});
+      write(A_PORT_EN, 32'h0);
+      expect_drop_status(32'h003F_0000, "before a read cut by a core reset");
+      wait_cycles(40);
+      open = 1'b0;
+      fork
+        read_status(A_DROP_STATUS, value, err);
+        begin
+          @(posedge apb_psel);
+          #(cuts[k]);
+          open = !apb_pready;
+          rst_n = 1'b0;
+          model.reset_pin(1'b0);
+          wait_cycles(length);
+          set_rst_n(1'b1);
+        end
+      join
+      $display("DROP_STATUS read cut %.2f ns after psel by a %0d-cycle core reset: pslverr %b, data %h",
+               cuts[k], length, err, value);
+      if (open) begin
+        straddled++;
+        check(err, $sformatf("DROP_STATUS read cut %.2f ns after psel by a core reset not answered with pslverr",
+                             cuts[k]));
+        check(value == 0, $sformatf("DROP_STATUS read cut %.2f ns after psel by a core reset returned %h",
+                                    cuts[k], value));
+      end
+      wait_cycles(60);
+    end
+    check(straddled == cuts.size(),
+          $sformatf("only %0d of %0d core resets fell inside the read", straddled, cuts.size()));
+    expect_drop_status(32'h0, "after the core resets");
+  endtask
+
+  // The overflow run's sequence, then the drop status checks from a core reset
+  task automatic run_overflow_then_drop_status();
+    run_overflow();
+    stop_all_sources();
+    wait_cycles(60);
+    set_rst_n(1'b0);
+    wait_cycles(10);
+    set_rst_n(1'b1);
+    // The bridge needs two pclk edges to learn that the core left reset
+    wait_cycles(60);
+    run_drop_status();
+  endtask
+
+  task automatic run_drop_status();
+    table_t hold;
+    logic [31:0] status;
+    logic [31:0] value;
+    bit err;
+    longint latency;
+    longint first_latency;
+    int rejected;
+
+    read(A_ID, value);
+    check(value == 32'h5853_5711, $sformatf("ID reads %h, expected 5853_5711", value));
+
+    // BIST first, so that the table needs only its granting entries
+    write(A_BIST_CTRL, 32'h1);
+    bist_wait_done();
+
+    // Queue (p, p+1) holds 16 beats and (p, p+2) one, and no slot reads either
+    for (int p = 0; p < PORTS; p++) begin
+      set_region(p, (p + 1) % PORTS, 0, 16);
+      set_region(p, (p + 2) % PORTS, 32, 1);
+      set_queue_enables(p, 6'(1 << ((p + 1) % PORTS)) | 6'(1 << ((p + 2) % PORTS)));
+    end
+    write(A_PORT_EN, 32'h3F);
+
+    // Slots 20 to 31 read every buffer, so nothing is stored in phases 24 to 35
+    hold = empty_table();
+    for (int s = 20; s < 32; s++)
+      for (int e = 0; e < PORTS; e++)
+        hold[s] = make_grant(hold[s], e, e);
+    model.expect_illegal_table = 1'b1;
+    swap_table(hold);
+    model.expect_illegal_table = 1'b0;
+    status = '0;
+
+    // Region full alone
+    frame_burst('{24, 26}, '{2, 2});
+    status[13:8] = 6'h3F;
+    expect_drop_status(status, "after full-region drops");
+
+    // Staging FIFO full alone
+    frame_burst('{24, 26, 28, 30, 32}, '{1, 1, 1, 1, 1});
+    status[5:0] = 6'h3F;
+    expect_drop_status(status, "after overflow drops");
+
+    // One beat both
+    frame_burst('{24, 26, 28, 30, 32}, '{1, 1, 1, 1, 2});
+    expect_drop_status(status, "after drops for a full FIFO and a full region at once");
+    read_counters();
+
+    // Each reason on each port, the bit cleared alone in between
+    for (int p = 0; p < PORTS; p++)
+      for (int reason = 0; reason < 3; reason++) begin
+        send_single('{p}, '{drop_dest(p, reason)});
+        status[16 + p] = 1'b1;
+        expect_drop_status(status, $sformatf("after a drop for %s at port %0d", drop_reason(reason), p));
+        if (reason < 2) begin
+          write(A_DROP_STATUS, 32'h1 << (16 + p));
+          status[16 + p] = 1'b0;
+          expect_drop_status(status, $sformatf("after a write of one to bit %0d", 16 + p));
+        end
+      end
+    read_counters();
+
+    // Unused bits, then bits 5:0 and 13:8 alone
+    write(A_DROP_STATUS, 32'hFFC0_C0C0);
+    expect_drop_status(status, "after a write to its unused bits");
+    write(A_DROP_STATUS, 32'h3F3F);
+    status[13:0] = '0;
+    expect_drop_status(status, "after clearing bits 5:0 and 13:8");
+
+    // A drop at the edge that executes the clear keeps its bit
+    for (int port = 0; port < PORTS; port++) begin
+      clear_race(port, port % 3, latency);
+      if (port == 0) begin
+        first_latency = latency;
+        $display("DROP_STATUS clear executed %0d clk edges after the launch edge", latency);
+      end
+      check(latency == first_latency,
+            $sformatf("a write executed %0d clk edges after its launch, the first one %0d", latency, first_latency));
+    end
+
+    // Core reset under traffic, then reads from the first pclk cycle after the release
+    for (int p = 0; p < PORTS; p++)
+      source(p, spread(40, 5 * p), '{6, (p + 1) % PORTS, 7, (p + 3) % PORTS});
+    wait_frames(1);
+    read(A_DROP_STATUS, value);
+    check(value[21:16] == 6'h3F, $sformatf("DROP_STATUS reads %h under traffic, expected bits 21:16 set", value));
+    set_rst_n(1'b0);
+    wait_cycles(10);
+    set_rst_n(1'b1);
+    rejected = 0;
+    do begin
+      read_status(A_DROP_STATUS, value, err);
+      if (err)
+        rejected++;
+    end while (err && rejected < 20);
+    check(!err && value == 0,
+          $sformatf("first DROP_STATUS read taken after a core reset returned %h, expected 0", value));
+    $display("DROP_STATUS after a core reset: %0d reads answered with pslverr, then %h", rejected, value);
+    stop_all_sources();
+    wait_cycles(60);
+
+
+    read(A_ID, value);
+    check(value == 32'h5853_5711, $sformatf("ID reads %h after the core reset, expected 5853_5711", value));
+    read_counters();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1523,6 +1842,8 @@ module xsw_tb;
       "monitors": run_monitors();
       "mesh": run_mesh();
       "bridge_race": run_bridge_race();
+      "drop_status": run_overflow_then_drop_status();
+      "read_cut": run_read_cut();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     wait_cycles(10);
