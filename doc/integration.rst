@@ -195,8 +195,10 @@ Reset alone             Behaviour
                         the first ``clk`` edge ``egrN_valid`` and ``egr_sof`` are low.
                         Ports and queues are disabled, queues are empty and the slot
                         table has no valid bank, but both banks keep their entries. An
-                        APB access open at the time ends with ``apb_pslverr`` and is not
-                        executed, except in its last ``pclk`` period, where every release
+                        APB access open at the time ends with ``apb_pslverr`` and its
+                        effect is lost, but a ``TABLE_HI`` write may have stored its
+                        entry, which software writes again. This fails in its last
+                        ``pclk`` period, where every release
                         so far may end it without the error (a read then returns zero or
                         the value read before the reset).
 ``rst_n`` released      The core leaves reset at the second ``clk`` edge. APB accesses
@@ -211,11 +213,12 @@ Reset alone             Behaviour
                         its synchronized release.
 ======================  ================================================================
 
-After a core reset, software sets queue regions and enables, loads the shadow table or
-keeps the one it holds, requests a swap, waits for the pending bit to clear and enables
-the ports. After power-up every entry of a bank must be written before the swap that
-makes it live. The details are in Manosque-XSW interface, sections "Reset" and "Slot
-table".
+After a core reset, software sets queue regions and enables, loads the table into bank 1
+or keeps the one that bank 1 holds, requests a swap, waits for the pending bit to clear
+and enables the ports. The active bank number returns to 0 at the reset, so that swap
+makes bank 1 live, whichever bank was live before. After power-up every entry of a bank
+must be written before the swap that makes it live. The details are in Manosque-XSW
+interface, sections "Reset" and "Slot table".
 
 Supply and IR drop
 ------------------

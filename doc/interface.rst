@@ -145,7 +145,8 @@ act directly.
        from the first edge of ``clk`` after ``rst_n`` falls. The contents of
        the macros are kept but are unused, because no queue holds an entry
        and no bank is valid. Both slot-table banks and their entries are
-       kept, so a swap after the reset makes the shadow bank live again.
+       kept. The active bank number returns to 0, so a swap after the reset
+       makes bank 1 live, whichever bank was live before.
    * - ``rst_n`` released
      - The core leaves reset at the second edge of ``clk`` after ``rst_n``
        rises. ``ingN_ready`` stays low until software enables port N. APB
@@ -168,7 +169,9 @@ act directly.
        with ``apb_pready`` low.
 
 An access that is open when ``rst_n`` falls, from its setup phase to its end,
-ends with ``apb_pslverr``, and the core does not execute it. This holds for a
+ends with ``apb_pslverr``. Its effect is lost with the core registers, except that
+a ``TABLE_HI`` write may already have stored its entry in the shadow bank, which
+the reset keeps, so software writes that entry again. This holds for a
 core reset of any length, shorter than a ``pclk`` period included.
 
 Releases up to 1.4 deviate from this in the last ``pclk`` period of an access. A
@@ -611,9 +614,12 @@ Outcomes of requests that meet
        have passed T3 still leave.
    * - A grant to a queue in the cycle it is disabled or emptied
      - The order is free: the grant sends the head beat or idles.
+   * - A ``PORT_EN`` write between T0 and T3 of a slot
+     - The order is free: a grant from the changed port sends the head beat
+       or idles.
    * - An APB access around ``rst_n``
-     - See Reset. A write whose request straddles a short core reset is
-       answered with ``apb_pslverr`` and not executed.
+     - See Reset. It ends with ``apb_pslverr`` and its effect is lost, but a
+       ``TABLE_HI`` write may have stored its entry.
    * - An APB access around ``presetn``
      - See Reset. A request already passed to the core is executed once
        with the presented address and data, and its response is dropped.

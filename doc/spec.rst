@@ -370,20 +370,20 @@ synchronous reset of all other registers of the domain, because ASAP7 has no
 scan flop with an asynchronous reset. The synchronous reset is also ORed into
 every clock-gate enable, or gated registers would never see it.
 
-A core reset alone clears the core registers. Queues are then empty and the
-table has no valid bank, while the macro contents and the grant flags that
-describe them are kept: a swap after the reset makes the kept shadow bank live
-again. The core reset clears two catch flops in the ``pclk`` domain at once
-(a second ``xsw_reset_sync``), whose output is synchronized again, so the
-bridge sees a core reset of any length and ends every transfer open at that
-time with ``apb_pslverr``. A request that the core finds raised when it leaves
-reset is answered with the error bit and not executed. The bridge has already
-ended that access with an error, and executing it would contradict the
-response. Because the bridge learns of a short reset up to two ``pclk`` edges
-late, it may raise a request after the core has already left reset. The
-bridge's synchronized reset status therefore crosses back to the core, which
-after its reset executes no request until it has seen that status low and then
-high; earlier requests are answered with the error bit.
+A core reset alone clears the core registers. Queues are then empty and the table
+has no valid bank, while the macro contents and the grant flags that describe them
+are kept. The active bank number returns to 0, so a swap after the reset makes bank
+1 live, whichever bank was live before. The core reset clears two catch flops in the
+``pclk`` domain at once (a second ``xsw_reset_sync``), whose output is synchronized
+again, so the bridge sees a core reset of any length and ends every transfer open at
+that time with ``apb_pslverr``. A request that the core finds raised when it leaves
+reset is answered with the error bit and not executed. The bridge has already ended
+that access with an error, and executing it would contradict the response. Because
+the bridge learns of a short reset up to two ``pclk`` edges late, it may raise a
+request after the core has already left reset. The bridge's synchronized reset
+status therefore crosses back to the core, which after its reset executes no request
+until it has seen that status low and then high; earlier requests are answered with
+the error bit.
 
 An APB reset alone returns the bridge to idle. The core knows nothing of it,
 and a request already passed on completes with the held address and data and
