@@ -102,11 +102,13 @@ Beat format
 A beat holds four 66b blocks. Block k (0 to 3) occupies bits 66k+65 down to
 66k. Its sync header is bits 66k+1:66k and its 64 payload bits are bits
 66k+65:66k+2, with payload bit 0 in beat bit 66k+2. Block 0 is the first
-block of the beat on the line.
+block of the beat on the line, and bit 0 of a block (beat bit 66k) is the
+first bit of the block on the line.
 
 The sync header is written here as a two-bit number, bit 1 first. A data
-block has the value 2'b01 and a control block 2'b10. The block switch carries
-any value unchanged, 2'b00 and 2'b11 included.
+block, sent 0 then 1, has the value 2'b10, and a control block, sent 1 then
+0, has the value 2'b01. The block switch carries any value unchanged, 2'b00
+and 2'b11 included.
 
 .. list-table:: Blocks that the switch generates
    :header-rows: 1
@@ -115,14 +117,15 @@ any value unchanged, 2'b00 and 2'b11 included.
      - Sync header
      - Payload (64 bits, hexadecimal)
    * - Idle
-     - 2'b10
+     - 2'b01
      - ``0000_0000_0000_001E`` (block type 0x1E, eight idle characters 0x00)
    * - Error
-     - 2'b10
+     - 2'b01
      - block type 0x1E in bits 7:0 and the error character 0x1E in each of the
        eight 7-bit fields 14:8 to 63:57, that is ``3C78_F1E3_C78F_1E1E``
 
-A beat of idles or of errors repeats its block four times.
+A beat of idles or of errors repeats its block four times, so bits 31:0 of an
+idle beat read 0x0000_0079.
 
 Reset
 -----
