@@ -12,8 +12,9 @@ module xsw_egress (
   output logic [263:0] egr_data
 );
 
-  localparam logic [65:0] IDLE_BLOCK = {64'h0000_0000_0000_001E, 2'b10};
-  localparam logic [65:0] ERROR_BLOCK = {64'h3C78_F1E3_C78F_1E1E, 2'b10};
+  // Bit 0 of a block goes first on the line, so a control header has bit 0 set and bit 1 clear
+  localparam logic [65:0] IDLE_BLOCK = {64'h0000_0000_0000_001E, 2'b01};
+  localparam logic [65:0] ERROR_BLOCK = {64'h3C78_F1E3_C78F_1E1E, 2'b01};
 
   logic [263:0] fill;
   logic         output_gclk;
