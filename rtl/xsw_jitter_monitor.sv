@@ -41,10 +41,6 @@ module xsw_jitter_monitor (
   logic        max_gclk;
   logic        count_gclk;
 
-  assign ingress = cfg[2:0];
-  assign egress = cfg[5:3];
-  assign enable = cfg[8];
-
   assign write_cfg = write && write_reg == REG_CFG;
   assign write_bound = write && write_reg == REG_BOUND;
   assign clear_max = write_cfg || (write && write_reg == REG_MAX);
@@ -59,11 +55,19 @@ module xsw_jitter_monitor (
   );
 
   always_ff @(posedge cfg_gclk) begin
-    if (!rst_n)
-      cfg <= '0;
-    else
-      cfg <= write_data[8:0];
+    if (!rst_n) begin
+      ingress <= '0;
+      egress <= '0;
+      enable <= 1'b0;
+    end else begin
+      ingress <= write_data[2:0];
+      egress <= write_data[5:3];
+      enable <= write_data[8];
+    end
   end
+
+  // Bits 7:6 are unused
+  assign cfg = {enable, 2'b00, egress, ingress};
 
   xsw_clock_gate u_bound_gate (
     .clk    (clk),

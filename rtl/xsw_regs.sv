@@ -76,6 +76,8 @@ module xsw_regs #(
   localparam logic [23:0] ID_CONSTANT = 24'h58_5357;
   localparam logic [3:0]  BASE_REVISION = 4'h1;
   localparam int MONITOR_WORDS = 4 * NMON;
+  // MON_CFG: 8 enable, 5:3 egress, 2:0 ingress
+  localparam logic [8:0] MONITOR_CFG_FIELDS = 9'h13F;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -533,7 +535,7 @@ module xsw_regs #(
     for (int monitor = 0; monitor < NMON; monitor++) begin
       if (is_monitor && word[9:2] == 8'h30 + 8'(monitor)) begin
         case (word[1:0])
-          2'd0: read_value[8:0] = monitor_cfg[9*monitor +: 9];
+          2'd0: read_value[8:0] = monitor_cfg[9*monitor +: 9] & MONITOR_CFG_FIELDS;
           2'd1: read_value[16:0] = monitor_bound[17*monitor +: 17];
           2'd2: read_value[16:0] = monitor_max[17*monitor +: 17];
           default: read_value[15:0] = monitor_violations[16*monitor +: 16];
