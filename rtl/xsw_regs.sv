@@ -74,7 +74,7 @@ module xsw_regs #(
   // ID: 31:8 the constant 0x585357, 7:4 the base revision of this RTL, 3:0 the metal
   // revision from the tie cells of xsw_revision
   localparam logic [23:0] ID_CONSTANT = 24'h58_5357;
-  localparam logic [3:0]  BASE_REVISION = 4'h1;
+  localparam logic [3:0]  BASE_REVISION = 4'h2;
   localparam int MONITOR_WORDS = 4 * NMON;
   // MON_CFG: 8 enable, 5:3 egress, 2:0 ingress
   localparam logic [8:0] MONITOR_CFG_FIELDS = 9'h13F;
