@@ -1,13 +1,10 @@
 // APB slave on pclk and the pclk half of the four-phase request/acknowledge crossing to the
-// core registers. An access loads the held address and data, raises req one edge later and
-// waits for the synchronized ack, whose error bit and read data end the transfer. A core reset
-// seen while waiting ends the access with pslverr and drops req. After presetn, or after such an
-// abandoned request, we wait for the core's ack to stay low before taking the next access.
-// The core reset clears a pair of catch flops in the pclk domain at once, so a core reset shorter
-// than a pclk period is still seen, and a transfer that was open when it came ends with pslverr
-// even if it had not yet been passed to the core. The synchronized status also goes back to the
-// core, which executes no request after its reset until it has seen this status low and high
-// again: a request raised before the bridge knew of the reset is thus answered with an error.
+// core registers. When the synchronized ack arrives we take the core's error bit and read data
+// and drop req, and we end the transfer one pclk edge later. That edge raises pslverr and forces
+// the read data to zero if the catch flops showed a core reset at any edge of the access, from its
+// setup edge up to and including the end edge, so a late reset gives either the data from before
+// it or an error. A core reset that the synchronizer shows while the request waits still ends the
+// access at once.
 module xsw_apb_bridge (
   input  logic        pclk,
   input  logic        presetn,
@@ -37,6 +34,7 @@ module xsw_apb_bridge (
     IDLE,
     ARMED,
     REQUEST,
+    FINISH,
     RELEASE
   } state_t;
 
@@ -44,11 +42,14 @@ module xsw_apb_bridge (
   logic [1:0]  settle_count;
   logic        core_up;
   logic        reset_in_transfer;
+  logic        reset_caught;
   logic        ack_seen;
   logic        launch;
   logic        reject;
   logic        abandon;
   logic        answer;
+  logic        finish;
+  logic        answer_error;
   logic        end_ready;
   logic        end_error;
   logic [31:0] end_rdata;
@@ -56,8 +57,9 @@ module xsw_apb_bridge (
   logic        response_gclk;
 
   // Crossing synchronizers
-  // The core reset clears the catch flops at once and they release at pclk edges; their output
-  // falls asynchronously, so it is synchronized again before the state machine reads it.
+  // The core reset clears the catch flops at once and they release at pclk edges. Their output
+  // falls without a clock, so the state machine reads it through the synchronizer. Only
+  // reset_caught and end_error read it directly.
   xsw_reset_sync u_core_reset_catch (
     .clk      (pclk),
     .arst_n   (core_rst_n),
@@ -86,6 +88,7 @@ module xsw_apb_bridge (
   assign reject = state == ARMED && (!core_ready || reset_in_transfer);
   assign abandon = state == REQUEST && !core_ready;
   assign answer = state == REQUEST && core_ready && ack_seen;
+  assign finish = state == FINISH;
 
   // Handshake
   always_ff @(posedge pclk) begin
@@ -95,6 +98,7 @@ module xsw_apb_bridge (
       req <= 1'b0;
     end else begin
       case (state)
+        // After presetn or an abandoned request, until the core's ack stays low
         DRAIN: begin
           if (settle_count != 2'd3)
             settle_count <= settle_count + 2'd1;
@@ -122,9 +126,13 @@ module xsw_apb_bridge (
             settle_count <= '0;
             req <= 1'b0;
           end else if (answer) begin
-            state <= RELEASE;
+            state <= FINISH;
             req <= 1'b0;
           end
+        end
+
+        FINISH: begin
+          state <= RELEASE;
         end
 
         RELEASE: begin
@@ -141,7 +149,7 @@ module xsw_apb_bridge (
     end
   end
 
-  // A core reset during an open transfer, seen at any edge from its setup phase to its end
+  // Core reset during an open transfer
   always_ff @(posedge pclk) begin
     if (!presetn)
       reset_in_transfer <= 1'b0;
@@ -149,6 +157,19 @@ module xsw_apb_bridge (
       reset_in_transfer <= 1'b0;
     else if (psel && !core_ready)
       reset_in_transfer <= 1'b1;
+  end
+
+  // The same from the catch flops, for the error at the end of an answered access. A flop that
+  // samples core_up as it falls may settle either way, but core_up then stays low over the next
+  // edge, which sets this flag or ends the access with pslverr. A fall at the end edge itself may
+  // go either way, and the data taken one edge before is then still from before the reset.
+  always_ff @(posedge pclk) begin
+    if (!presetn)
+      reset_caught <= 1'b0;
+    else if (end_ready)
+      reset_caught <= 1'b0;
+    else if (psel && !core_up)
+      reset_caught <= 1'b1;
   end
 
   // Held request fields
@@ -173,30 +194,34 @@ module xsw_apb_bridge (
       end_ready <= 1'b0;
       end_error <= 1'b0;
     end else begin
-      end_ready <= reject || abandon || answer;
-      end_error <= reject || abandon || (answer && ack_err);
+      end_ready <= reject || abandon || finish;
+      end_error <= reject || abandon
+                   || (finish && (answer_error || reset_caught || !core_up));
     end
   end
 
   xsw_clock_gate u_response_gate (
     .clk    (pclk),
-    .en     (answer || end_ready || !presetn),
+    .en     (answer || !presetn),
     .scan_en(scan_en),
     .gclk   (response_gclk)
   );
 
   always_ff @(posedge response_gclk) begin
-    if (!presetn)
+    if (!presetn) begin
+      answer_error <= 1'b0;
       end_rdata <= '0;
-    else if (answer && !req_write && !ack_err)
-      end_rdata <= ack_rdata;
-    else
-      end_rdata <= '0;
+    end else begin
+      answer_error <= ack_err;
+      end_rdata <= req_write ? '0 : ack_rdata;
+    end
   end
 
   // Outputs fall as soon as presetn asserts
+  // The read data is masked by end_error itself and not by a copy of its input, so a core reset
+  // at the end edge cannot give data without pslverr.
   assign pready = end_ready && presetn;
   assign pslverr = end_error && presetn;
-  assign prdata = presetn ? end_rdata : '0;
+  assign prdata = pready && !end_error ? end_rdata : '0;
 
 endmodule
