@@ -31,7 +31,9 @@ set alternate_master [[ord::get_db] findMaster $revision_alternate_master]
 foreach tie $revision_ties {
     set bit [string index [$tie getName] end]
     set net [[$tie findITerm L] getNet]
-    if {[$tie isDoNotTouch] != 1 || [llength [$net getITerms]] != 2} {
+    # Synthesis may put a bit on two pins of one gate, so loads count by instance
+    set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] { [$iterm getInst] getName }] [$tie getName]]
+    if {[$tie isDoNotTouch] != 1 || [llength [lsort -unique $loads]] != 1} {
         error "place: the tie repair changed [$tie getName] or its net [$net getName]"
     }
     set name ${revision_prefix}u_alt_$bit
