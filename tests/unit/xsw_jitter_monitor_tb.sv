@@ -80,7 +80,7 @@ module xsw_jitter_monitor_tb;
       if (write) begin
         case (write_reg)
           2'd0: begin
-            model_cfg = write_data[8:0];
+            model_cfg = write_data[8:0] & 9'h13f;
             model_max = '0;
             model_count = '0;
           end
