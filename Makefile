@@ -50,7 +50,7 @@ ci-flow: $(FLOW_DIR)/spares.odb
 ir: $(FLOW_DIR)/ir.rpt
 
 # Every result: the layout, its picture and the hand-off views
-all: gds picture handoff eco2 eco2-handoff
+all: gds picture handoff
 
 # Content stamps
 # A stamp is rewritten only when the sums of its inputs change, so a stage reruns on a
@@ -231,8 +231,6 @@ signoff: prerequisites
 	$(MAKE) cell-split || status=1; \
 	$(MAKE) dense-slack || status=1; \
 	$(MAKE) handoff-check || status=1; \
-	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco2-checks || status=1; \
 	exit $$status
 
 # The release bars on the layout that make signoff built. A release compares its figures
@@ -275,12 +273,10 @@ dense-slack: $(FLOW_DIR)/final.odb
 # Spare groups of the final layout with their reach, over the cell density before fillers (matplotlib)
 SPARE_MAP ?= $(BUILD)/spare_map.png
 .PHONY: spare-map
-# An ECO layout takes the density of its start and labels the groups that it drew on.
-SPARE_MAP_USED = $(wildcard $(FLOW_DIR)/eco2_mapping.txt)
 spare-map: $(FLOW_DIR)/final.odb
-	python3 scripts/spare_map.py $(START_FLOW)/global_route.def $(FLOW_DIR)/final.def $(FLOW_DIR)/spares.txt $(SPARE_MAP) \
+	python3 scripts/spare_map.py $(FLOW_DIR)/global_route.def $(FLOW_DIR)/final.def $(FLOW_DIR)/spares.txt $(SPARE_MAP) \
 	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef --keepout $(FLOW_DIR)/keepout.txt \
-	    --title "Spare cells of the final layout, $(LAYOUT_COMMIT)" $(if $(SPARE_MAP_USED),--used $(SPARE_MAP_USED))
+	    --title "Spare cells of the final layout, $(LAYOUT_COMMIT)"
 
 # Maps of both rails at full load and 1.25 times full load, from the pin voltages of the last
 # whole sign-off run (make ir-map IR_MAP_RUN="run 2" names the run in the title)
@@ -396,106 +392,6 @@ handoff-check: handoff
 hold-probes: $(FLOW_DIR)/eco.odb
 	LAYOUT="$(LAYOUT)" scripts/hold/hold_probes.sh . $(BUILD)
 
-# ECO 2 on release 1.3: DROP_STATUS bits 21:16 and metal revision 1, in metal alone
-# The patch changes the RTL, the reference model, the bench and the interface of a copy under
-# ECO2, and the ECO scripts change release 1.3's final database. The copy is synthesized and
-# proved against its RTL. Each step of the copy runs in a make of its own whose build folder is
-# ECO2, so that the copy's synthesis, layout checks and views take the rules above.
-ECO2 ?= $(BUILD)/eco2
-START_FLOW ?= $(FLOW_DIR)
-ECO2_PATCH := eco/eco2/eco2.patch
-ECO2_SRC := $(ECO2)/src
-ECO2_DESIGN := $(ECO2)/design.json
-ECO2_FLOW := $(ECO2)/flow
-ECO2_CONFIG := signoff/xsw_eco2.toml
-ECO2_SOURCES := design.json doc/interface.rst $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.rst))
-ECO2_NETS := eco/eco2/nets.txt
-# The ECO layout's inputs are release 1.3's, the ECO scripts and the net query. The patch is
-# not one of them: it changes the copy, and the equivalence proofs tie the two together.
-ECO2_INPUTS := $(filter-out ':(exclude)flow/eco2*.tcl',$(LAYOUT_INPUTS)) $(ECO2_NETS) scripts/net_function.py
-ECO2_COMMIT := $(shell git log -1 --format=%h -- $(ECO2_INPUTS))$(if $(shell git status --porcelain -- $(ECO2_INPUTS)),+)
-ECO2_MAKE = $(MAKE) BUILD=$(ECO2) ECO2=$(ECO2) START_FLOW=$(START_FLOW) DESIGN=$(ECO2_DESIGN) \
-    SIGNOFF_CONFIG=$(ECO2_CONFIG) SIGNOFF_RUN_DIR=$(BUILD)/signoff/xsw_eco2 LAYOUT_COMMIT="$(ECO2_COMMIT)"
-
-.PHONY: hold-probes eco2-ci-layout eco2 eco2-src eco2-synth eco2-layout eco2-handoff eco2-views eco2-checks eco2-ci-function
-
-eco2-src: $(ECO2_DESIGN)
-
-# CI's function groups, but coverage, for the ECO configuration on the patched copy
-eco2-ci-function: $(ECO2_DESIGN)
-	signoff run $(ECO2_CONFIG) --only lock,design,bench,mutants -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci_eco2_function
-
-# CI's check that the ECO changes metal alone: release 1.3's layout, the ECO on it, and the
-# frozen comparison with its goals, which also take the die area and the bench's throughput
-eco2-ci-layout: $(ECO2_FLOW)/final.odb $(ECO2_DESIGN)
-	signoff run $(ECO2_CONFIG) --only frozen,placement,bench,goals -j $(CI_FUNCTION_JOBS) \
-	    --out $(BUILD)/signoff/ci_eco2_frozen
-
-$(ECO2)/stamps/src.sha: $(ECO2_PATCH) $(ECO2_SOURCES) scripts/eco_design.py FORCE
-	$(content_stamp)
-
-$(ECO2_DESIGN): $(ECO2)/stamps/src.sha
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)/doc
-	cp -r design.json rtl model tb $(ECO2_SRC)/
-	cp doc/interface.rst $(ECO2_SRC)/doc/
-	patch -d $(ECO2_SRC) -p1 -s --no-backup-if-mismatch < $(ECO2_PATCH)
-	python3 scripts/eco_design.py $(ECO2_SRC) $@
-
-eco2-synth: $(ECO2_DESIGN)
-	$(ECO2_MAKE) synth
-	$(ECO2_MAKE) equivalence EQ_STAGE=synth
-
-# Connections and global route, then detailed route, each saved
-$(ECO2)/stamps/global.sha: $(START_FLOW)/final.odb $(START_FLOW)/final.v flow/eco2.tcl $(ECO2_NETS) \
-    scripts/net_function.py scripts/netlist.py $(FLOW_COMMON) $(CONSTRAINTS) FORCE
-	$(content_stamp)
-
-$(ECO2_FLOW)/eco2_global.odb: $(ECO2)/stamps/global.sha
-	@mkdir -p $(ECO2_FLOW)
-	python3 scripts/net_function.py $(START_FLOW)/final.v $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO2_NETS) \
-	    $(ECO2_FLOW)/eco2_nets.tcl --report $(ECO2_FLOW)/eco2_nets.rpt > $(ECO2_FLOW)/net_function.log \
-	    || { tail -5 $(ECO2_FLOW)/net_function.log; exit 1; }
-	ECO_RESULTS=$(ECO2_FLOW) FLOW_RESULTS=$(START_FLOW) $(LAYOUT) -log $(ECO2_FLOW)/eco2.log flow/eco2.tcl \
-	    > /dev/null 2>&1 || { tail -20 $(ECO2_FLOW)/eco2.log; exit 1; }
-	@grep -E "^(ECO: [0-9]|worst)" $(ECO2_FLOW)/eco2.log
-
-$(ECO2)/stamps/route.sha: $(ECO2_FLOW)/eco2_global.odb flow/eco2_route.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
-	$(content_stamp)
-
-$(ECO2_FLOW)/final.odb: $(ECO2)/stamps/route.sha
-	cp $(START_FLOW)/keepout.txt $(START_FLOW)/power_sources.toml $(START_FLOW)/scan_chains.txt \
-	    $(START_FLOW)/spares.txt $(ECO2_FLOW)/
-	ECO_RESULTS=$(ECO2_FLOW) FLOW_RESULTS=$(START_FLOW) $(LAYOUT) -log $(ECO2_FLOW)/eco2_route.log flow/eco2_route.tcl \
-	    > /dev/null 2>&1 || { tail -20 $(ECO2_FLOW)/eco2_route.log; exit 1; }
-	@grep -E "^(ECO: [0-9]|Cells|worst|tns|Design area)" $(ECO2_FLOW)/eco2_route.log
-
-eco2-layout: $(ECO2_FLOW)/final.odb
-
-# The ECO netlist is proved against the copy's RTL and its synthesis by sign-off's equiv and rtl
-# checks. The project's own equivalence job did not decide it: the 95 spare flops of the final
-# netlist have no partner in the RTL, and the search used up its 900 s.
-eco2: eco2-synth $(START_FLOW)/final.odb
-	$(ECO2_MAKE) gds picture
-
-eco2-handoff: eco2
-	$(ECO2_MAKE) handoff
-
-# Committed views of release 1.4
-eco2-views: eco2-handoff
-	@mkdir -p views/release_1.4
-	cp $(addprefix $(ECO2)/handoff/,$(VIEWS)) views/release_1.4/
-
-# The project's checks on the ECO layout, after a whole sign-off run of its configuration
-ECO2_CHECKS := scan-shift reset-x floorplan-check gate-timing clock-tree ir-map measure cell-split dense-slack \
-    spare-map handoff-check
-eco2-checks:
-	status=0; \
-	for check in $(ECO2_CHECKS); do \
-	    $(ECO2_MAKE) $$check PLACED_STAGE=final MEASURE_STAGE=final CELL_SPLIT_STAGE=final || status=1; \
-	done; \
-	exit $$status
-
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence $(HANDOFF_DIR) $(CLOCK_TREE_DIR) \
-	    $(MEASURE) $(BUILD)/scan_shift $(BUILD)/reset_x $(BUILD)/irmap $(CONGESTION_MAP) $(ECO2)
+	    $(MEASURE) $(BUILD)/scan_shift $(BUILD)/reset_x $(BUILD)/irmap $(CONGESTION_MAP)

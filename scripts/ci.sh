@@ -54,14 +54,11 @@ collect() {
 # layout steps
 mkdir -p build
 background function make ci-function
-background eco2-function make eco2-ci-function
 step flow make ci-flow
 step equivalence make equivalence
 step early make early
 step floorplan-check make floorplan-check
-step eco2-layout make eco2-ci-layout
 collect function
-collect eco2-function
 
 echo "failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
