@@ -171,24 +171,30 @@ act directly.
        any access of the previous request. An access started earlier waits
        with ``apb_pready`` low.
 
-An access that is open when ``rst_n`` falls, from its setup phase to its end,
-ends with ``apb_pslverr``. Its effect is lost with the core registers, except that
+An access that is open when ``rst_n`` falls, from its setup phase up to the
+``pclk`` edge that raises ``apb_pready``, ends with ``apb_pslverr`` and reads
+zero. Its effect is lost with the core registers, except that
 a ``TABLE_HI`` write may already have stored its entry in the shadow bank, which
 the reset keeps, so software writes that entry again. This holds for a
 core reset of any length, shorter than a ``pclk`` period included.
 
-Releases up to 1.4 deviate from this in the last ``pclk`` period of an access. A
-core reset that falls there can end the access without ``apb_pslverr``: a read
-then returns zero, or, when the reset falls within the last ``clk`` period, the
-value read before the reset. Software that resets the core while an access may be
-open should discard that access's answer.
+A core reset that falls after ``apb_pready`` has risen meets an access that is
+already answered, and the access ends as answered.
+
+Releases up to 1.4 deviate from this in the two ``pclk`` periods before the
+edge that raises ``apb_pready``. A core reset that falls there can end the
+access without ``apb_pslverr``, and a read then returns zero or the value read
+before the reset. Software on those releases that resets the core while an
+access may be open should discard that access's answer.
 
 APB access
 ----------
 
 The bridge follows APB with wait states. Every access takes at least one wait
 state. A write is executed in the core, and the transfer ends with
-``apb_pready`` high once the core's acknowledge has crossed back to ``pclk``.
+``apb_pready`` high one ``pclk`` edge after the core's acknowledge has crossed
+back to ``pclk``, so an access to an idle bridge raises it at the fifth edge after its
+setup edge.
 ``apb_pslverr`` is high in that cycle when the access was rejected. A rejected
 write changes nothing. A rejected read returns zero. ``apb_prdata`` is zero
 outside the end cycle of a read.
@@ -224,8 +230,8 @@ zero).
    * - 0x000
      - ``ID``
      - RO
-     - 31:8 constant 0x585357. 7:4 base revision, 1 in this release. 3:0
-       metal revision, 1 in this release. ID reads 0x5853_5711. See
+     - 31:8 constant 0x585357. 7:4 base revision, 2 in this release. 3:0
+       metal revision, 0 in this release. ID reads 0x5853_5720. See
        Revisions.
    * - 0x004
      - ``PORT_EN``
@@ -339,7 +345,8 @@ Revisions
 ---------
 
 ``ID`` tells software which silicon it runs on. Bits 7:4, the base revision, are
-written in the RTL and change only with a new set of base layers. Bits 3:0, the metal
+written in the RTL and rise by one with each new set of base layers, which starts
+the metal revision at 0 again. Bits 3:0, the metal
 revision, come from four tie cells of the layout, one a bit, with a tie cell of the
 other value placed beside each. A release that changes the metal layers alone moves
 the wire of one or more of these bits to the other tie and raises the metal revision
@@ -363,6 +370,11 @@ by one, so the first metal-only release on base revision 1 reads 0x5853_5711.
      - Base revision 1, metal revision 1: release 1.3's base layers, with
        ``DROP_STATUS`` bits 21:16 (drops for destination 6 or 7 or a disabled
        queue) in spare cells
+   * - 1.5
+     - 0x5853_5720
+     - Base revision 2, metal revision 0: new base layers with release 1.4's
+       function, the control sync header of generated blocks, the APB answer
+       across a core reset and ``MON_CFG`` bits 7:6 mended
 
 Ports and queues
 ----------------
@@ -621,8 +633,9 @@ Outcomes of requests that meet
      - The order is free: a grant from the changed port sends the head beat
        or idles.
    * - An APB access around ``rst_n``
-     - See Reset. It ends with ``apb_pslverr`` and its effect is lost, but a
-       ``TABLE_HI`` write may have stored its entry.
+     - See Reset. Unless ``apb_pready`` has risen, it ends with
+       ``apb_pslverr`` and its effect is lost, but a ``TABLE_HI`` write may
+       have stored its entry.
    * - An APB access around ``presetn``
      - See Reset. A request already passed to the core is executed once
        with the presented address and data, and its response is dropped.

@@ -78,7 +78,7 @@ reason = "request held in pclk flops from before req rises until ack has fallen;
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_err"]
-reason = "response held in clk flops while ack is high; the bridge samples it only once its synchronized ack is high"
+reason = "response held in clk flops while ack is high, or cleared by a core reset; the bridge samples it only once its synchronized ack is high and ends the access one pclk edge later, with pslverr and zero data if the catch flops, which the core reset clears at once, were low at any edge of the access up to that end edge, so a response taken while a reset cleared it never ends an access without the error"
 
 [[crossing]]
 scheme = "reset"
@@ -97,7 +97,7 @@ reason = "APB reset pin into its reset synchronizer, asserting asynchronously an
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.second_stage"]
-reason = "the synchronized core reset enters the pclk domain only as the asynchronous clear of the bridge's two catch flops, whose output is synchronized again before use"
+reason = "the synchronized core reset enters the pclk domain only as the asynchronous clear of the bridge's two catch flops; their output is synchronized again for the state machine, and read directly only by the access's reset flag and its end, where a flop that catches it falling is followed by an edge that sees it low, since the catch flops release two pclk edges after the reset"
 
 [[crossing]]
 scheme = "other"
