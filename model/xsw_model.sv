@@ -15,8 +15,9 @@ package xsw_model_pkg;
   // The bridge learns of a core reset release within two pclk edges (about 22 clk edges)
   localparam longint RELEASE_SLACK = 40;
 
-  localparam logic [65:0] IDLE_BLOCK = {64'h0000_0000_0000_001E, 2'b10};
-  localparam logic [65:0] ERROR_BLOCK = {64'h3C78_F1E3_C78F_1E1E, 2'b10};
+  // Control blocks: header bit 0 goes first on the line and is 1
+  localparam logic [65:0] IDLE_BLOCK = {64'h0000_0000_0000_001E, 2'b01};
+  localparam logic [65:0] ERROR_BLOCK = {64'h3C78_F1E3_C78F_1E1E, 2'b01};
   localparam logic [263:0] IDLE_BEAT = {4{IDLE_BLOCK}};
   localparam logic [263:0] ERROR_BEAT = {4{ERROR_BLOCK}};
   localparam logic [31:0] ID_VALUE = 32'h5853_5711;  // base revision 1, metal revision 1

@@ -184,6 +184,47 @@ module xsw_tb;
       end
   endtask
 
+  // Generated blocks, judged at the pins apart from the model. Clause 49 sends bit 0 of a
+  // block first and a control block starts 1 then 0, so every idle or error block carries
+  // bit 66k = 1 and bit 66k+1 = 0, and bits 31:0 of an idle beat read 0x0000_0079.
+  localparam logic [63:0] IDLE_PAYLOAD = 64'h0000_0000_0000_001E;
+  localparam logic [63:0] ERROR_PAYLOAD = 64'h3C78_F1E3_C78F_1E1E;
+  longint idle_beats_seen[6];
+  longint error_beats_seen[6];
+
+  task automatic check_generated(logic [263:0] data[6]);
+    for (int e = 0; e < PORTS; e++) begin
+      int idle_blocks;
+      int error_blocks;
+      int wrong;
+      if (!egr_valid[e])
+        continue;
+      idle_blocks = 0;
+      error_blocks = 0;
+      wrong = -1;
+      for (int k = 3; k >= 0; k--) begin
+        logic [65:0] block;
+        block = data[e][66 * k +: 66];
+        if (block[65:2] == IDLE_PAYLOAD)
+          idle_blocks++;
+        else if (block[65:2] == ERROR_PAYLOAD)
+          error_blocks++;
+        else
+          continue;
+        if (block[1:0] !== 2'b01)
+          wrong = k;
+      end
+      if (wrong >= 0)
+        fail($sformatf("egr%0d: %s block %0d carries sync header 2'b%b, expected 2'b01 (bits 31:0 of the beat read %h)",
+                       e, data[e][66 * wrong + 2 +: 64] == IDLE_PAYLOAD ? "idle" : "error", wrong,
+                       data[e][66 * wrong +: 2], data[e][31:0]));
+      if (idle_blocks == 4)
+        idle_beats_seen[e]++;
+      if (error_blocks == 4)
+        error_beats_seen[e]++;
+    end
+  endtask
+
   // Counting restarts at the next egr_sof
   task automatic clear_frame_history();
     history_restart = 1'b1;
@@ -199,6 +240,7 @@ module xsw_tb;
       @(negedge clk);
       for (int e = 0; e < PORTS; e++)
         egress_data[e] = egr_data[e];
+      check_generated(egress_data);
       model.step(edge_count, drive_valid, drive_dest, drive_data, ready_sample);
       if (edge_count == 3)
         model.checks_on = 1'b1;
@@ -1345,11 +1387,14 @@ module xsw_tb;
         read(queue_region_address(p, d), value);
   endtask
 
-  // Every queue, every monitor and every parity path, then a core reset shorter than a pclk period
+  // Every queue, every monitor and every parity path, a core reset shorter than a pclk period,
+  // then generated beats under light load
   task automatic run_mesh();
     logic [31:0] value;
     bit err;
     int steady_waits;
+    longint idles;
+    longint errors;
 
     // Regions of distinct sizes, placed at another offset on each port
     for (int p = 0; p < PORTS; p++) begin
@@ -1453,6 +1498,37 @@ module xsw_tb;
           $sformatf("access set up as presetn rises ended after %0d wait states, expected at least %0d",
                     apb_waits, steady_waits + 5));
     read(A_PORT_EN, value);
+
+    // Idle and error beats under light load: every queue, beats at a third of the ingress rate,
+    // and the next beat of every buffer marked on both parity bits. The macro kept the mesh
+    // table through the core reset, so a swap alone brings it back.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int d = 0; d < PORTS; d++)
+        set_region(p, d, 40 * d, 40);
+      set_queue_enables(p, 6'h3F);
+    end
+    load_table(mesh_table());
+    write(A_PORT_EN, 32'h3F);
+    write(A_PERR_INJECT, 32'h3F3F);
+    for (int e = 0; e < PORTS; e++) begin
+      idle_beats_seen[e] = 0;
+      error_beats_seen[e] = 0;
+    end
+    for (int p = 0; p < PORTS; p++)
+      source(p, spread(13, 3 * p + 1), '{0, 1, 2, 3, 4, 5});
+    request_swap();
+    wait_frames(4);
+    read(A_PERR_INJECT, value);
+    read_counters();
+    idles = 0;
+    errors = 0;
+    for (int e = 0; e < PORTS; e++) begin
+      check(idle_beats_seen[e] > 0, $sformatf("egr%0d carried no idle beat", e));
+      idles += idle_beats_seen[e];
+      errors += error_beats_seen[e];
+    end
+    check(errors == PORTS, $sformatf("%0d error beats left the switch, expected one from each buffer", errors));
+    $display("generated beats at the pins: %0d idle, %0d error", idles, errors);
   endtask
 
   // Core reset releases swept in clk steps against a write set up at a fixed pclk edge
