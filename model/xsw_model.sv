@@ -20,7 +20,7 @@ package xsw_model_pkg;
   localparam logic [65:0] ERROR_BLOCK = {64'h3C78_F1E3_C78F_1E1E, 2'b01};
   localparam logic [263:0] IDLE_BEAT = {4{IDLE_BLOCK}};
   localparam logic [263:0] ERROR_BEAT = {4{ERROR_BLOCK}};
-  localparam logic [31:0] ID_VALUE = 32'h5853_5711;  // base revision 1, metal revision 1
+  localparam logic [31:0] ID_VALUE = 32'h5853_5720;  // base revision 2, metal revision 0
 
   // Register addresses
   localparam int A_ID = 'h000;

@@ -1799,7 +1799,7 @@ module xsw_tb;
     int rejected;
 
     read(A_ID, value);
-    check(value == 32'h5853_5711, $sformatf("ID reads %h, expected 5853_5711", value));
+    check(value == 32'h5853_5720, $sformatf("ID reads %h, expected 5853_5720", value));
 
     // BIST first, so that the table needs only its granting entries
     write(A_BIST_CTRL, 32'h1);
@@ -1893,7 +1893,7 @@ module xsw_tb;
 
 
     read(A_ID, value);
-    check(value == 32'h5853_5711, $sformatf("ID reads %h after the core reset, expected 5853_5711", value));
+    check(value == 32'h5853_5720, $sformatf("ID reads %h after the core reset, expected 5853_5720", value));
     read_counters();
   endtask
 
