@@ -1164,7 +1164,7 @@ package xsw_model_pkg;
           x.hi = 32'(level[r.port][r.egress]);
           x.lo = 32'(level[r.port][r.egress] - either_pending[r.port][r.egress]);
         end
-        R_MON_CFG: x.lo = {23'b0, mon_en[r.index], 3'(mon_egress[r.index]), 3'(mon_ingress[r.index])};
+        R_MON_CFG: x.lo = {23'b0, mon_en[r.index], 2'b0, 3'(mon_egress[r.index]), 3'(mon_ingress[r.index])};
         R_MON_BOUND: x.lo = 32'(mon_bound[r.index]);
         R_MON_MAX: begin
           x.lo = 32'(max_lo[r.index]);

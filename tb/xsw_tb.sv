@@ -765,6 +765,7 @@ module xsw_tb;
     int unmapped[11] = '{'h028, 'h03C, 'h058, 'h07C, 'h098, 'h0FC, 'h190, 'h290, 'h7FC, 'hC00, 'hFFC};
     int read_only[6] = '{A_ID, A_TABLE_STATUS, A_CYCLE, A_BIST_STATUS, 'h200, 'h28C};
     int readback[3] = '{0, 5, 111};
+    int monitors[4];
 
     // Register map
     read(A_ID, value);
@@ -784,6 +785,14 @@ module xsw_tb;
     read(A_PORT_EN, value);
     write(mon_address(model.nmon - 1, 1), 32'hFFFF_FFFF);
     read(mon_address(model.nmon - 1, 1), value);
+    monitors = '{0, 1, model.nmon / 2, model.nmon - 1};
+    foreach (monitors[k]) begin
+      write(mon_address(monitors[k], 0), 32'h1FF);
+      read(mon_address(monitors[k], 0), value);
+      check(value == 32'h13F, $sformatf("MON_CFG[%0d] reads %h after a write of 1ff, expected 0000013f",
+                                        monitors[k], value));
+      write(mon_address(monitors[k], 0), 32'h0);
+    end
     write(A_TABLE + 8 * 120, 32'hA5A5_0001);
     write(A_TABLE + 8 * 120 + 4, 32'h5A5A_0002);
     read(A_TABLE + 8 * 120, value);
