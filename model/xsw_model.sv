@@ -371,6 +371,11 @@ package xsw_model_pkg;
     bit win_can_ok;
     bit win_can_err;
     bit win_reset_seen;
+    // apb_pready has risen, so the answer is taken, and a core reset after it changes nothing
+    bit win_answered;
+    bit win_reset_late;
+    bit win_shadow;
+    logic [31:0] win_stage;
     longint win_open;
     expect_t win_expect[$];
     bit port_window;
@@ -490,9 +495,27 @@ package xsw_model_pkg;
       if (!level_now) begin
         sync1 = 1'b0;
         sync2 = 1'b0;
-        if (win_active)
-          win_reset_seen = 1'b1;
+        reset_in_window();
       end
+    endfunction
+
+    function void reset_in_window();
+      if (!win_active)
+        return;
+      if (win_answered) begin
+        win_reset_late = 1'b1;
+      end else begin
+        win_reset_seen = 1'b1;
+        evaluate_window();
+      end
+    endfunction
+
+    // Called by the bench when apb_pready rises
+    function void apb_answered();
+      if (!win_active || win_answered)
+        return;
+      win_answered = 1'b1;
+      win_stage = table_stage;
     endfunction
 
     function int slot_in_cycle(longint n);
@@ -951,8 +974,8 @@ package xsw_model_pkg;
         out_reset = 1'b1;
         if (sync2)
           r_edge = n;
-        if (win_active && rst_low)
-          win_reset_seen = 1'b1;
+        if (rst_low)
+          reset_in_window();
         evaluate_window();
         return;
       end
@@ -1214,10 +1237,13 @@ package xsw_model_pkg;
     endfunction
 
     function void evaluate_window();
-      if (!win_active)
+      if (!win_active || win_answered)
         return;
+      // A core reset before the answer leaves only the error, whatever was read before it
       if (win_reset_seen) begin
         win_can_err = 1'b1;
+        win_can_ok = 1'b0;
+        win_expect.delete();
         if (!win_write)
           win_expect.push_back('{1'b1, '0, '0, '0});
         return;
@@ -1278,6 +1304,9 @@ package xsw_model_pkg;
       win_can_ok = 1'b0;
       win_can_err = 1'b0;
       win_reset_seen = rst_low;
+      win_answered = 1'b0;
+      win_reset_late = 1'b0;
+      win_shadow = !active;
       win_open = now;
       win_expect.delete();
       evaluate_window();
@@ -1464,8 +1493,18 @@ package xsw_model_pkg;
         inject_close(win_write && !err && !was_reset);
       clear_window_flags();
       win_active = 1'b0;
-      if (win_write && !err && !was_reset)
+      if (win_write && !err && !was_reset && !win_reset_late)
         apply_write(win_reg, win_data);
+      // The macro keeps a table entry through the core reset. A TABLE_HI write cut by it may
+      // have stored its entry or not, and one answered before it has.
+      if (win_write && win_reg.kind == R_TABLE_HI) begin
+        if (was_reset)
+          bank_known[win_shadow][win_reg.index] = 1'b0;
+        else if (win_reset_late && !err) begin
+          bank[win_shadow][win_reg.index] = {win_data, win_stage};
+          bank_known[win_shadow][win_reg.index] = 1'b1;
+        end
+      end
       inject_settle();
       return ok;
     endfunction

@@ -16,10 +16,13 @@ module xsw_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // pclk starts at an unrelated phase, since the two clocks are asynchronous
+  // pclk starts at an unrelated phase, since the two clocks are asynchronous. Only the
+  // read_cut sequence changes its period.
+  real pclk_period_ns = 10.0;
+
   initial begin
     #3.1416;
-    forever #5.0 pclk = ~pclk;
+    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
   end
 
   // Pins
@@ -258,6 +261,7 @@ module xsw_tb;
   // APB
   bit apb_aborted = 1'b0;
   bit presetn_seen = 1'b0;
+  bit pready_seen = 1'b0;
   int apb_waits = 0;
 
   task automatic apb_access(input bit write, input int address, input logic [31:0] wdata,
@@ -268,6 +272,7 @@ module xsw_tb;
     err = 1'b0;
     @(posedge pclk);
     #1.0;
+    pready_seen = 1'b0;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -337,6 +342,16 @@ module xsw_tb;
     write_status(address, data, err);
     check(err, $sformatf("%s: write of %h to %h not rejected", what, data, address));
   endtask
+
+  // The answer is taken at the edge that raises pready
+  initial begin
+    forever begin
+      @(posedge apb_pready);
+      pready_seen = 1'b1;
+      if (model != null)
+        model.apb_answered();
+    end
+  end
 
   // Bridge outputs outside a transfer end
   initial begin
@@ -1713,76 +1728,175 @@ module xsw_tb;
     write(A_PORT_EN, 32'h3F);
   endtask
 
-  // From the setup phase to pready, for a read at an idle bridge
-  task automatic read_span(output realtime span);
-    realtime start;
-    logic [31:0] value;
-    wait_cycles(40);
-    fork
-      read(A_DROP_STATUS, value);
-      begin
-        @(posedge apb_psel);
-        start = $realtime;
-        @(posedge apb_pready);
-        span = $realtime - start;
-      end
-    join
-  endtask
-
-  // Core resets that cut a DROP_STATUS read, from its setup phase to its last clk period
-  task automatic run_read_cut();
+  // Core resets that cut an access
+  // Times of an access at an idle bridge, from the pclk edge that samples its setup phase (P0)
+  task automatic access_times(bit write_access, int address, logic [31:0] data,
+                              output real setup, output real ready, output real finish);
+    realtime psel_at;
+    realtime sampled_at;
+    realtime ready_at;
     logic [31:0] value;
     bit err;
-    int straddled;
-    realtime span;
-    real cuts[$];
+    wait_cycles(40);
+    fork
+      apb_access(write_access, address, data, value, err);
+      begin
+        @(posedge apb_psel);
+        psel_at = $realtime;
+        @(posedge pclk);
+        sampled_at = $realtime;
+        @(posedge apb_pready);
+        ready_at = $realtime;
+      end
+    join
+    setup = psel_at - sampled_at;
+    ready = ready_at - sampled_at;
+    finish = ready + pclk_period_ns;
+  endtask
 
-    // Core resets at points spread over a DROP_STATUS read, short and long ones in turn. The
-    // last three fall within a clk period of the pclk edge that would end the read. The ports
-    // are disabled first, because these resets are not moved to a falling clk edge.
-    read_span(span);
-    for (real at = 1.0; at < span - 1.0; at += 3.5)
-      cuts.push_back(at);
-    cuts.push_back(span - 0.75);
-    cuts.push_back(span - 0.45);
-    cuts.push_back(span - 0.15);
-    straddled = 0;
-    foreach (cuts[k]) begin
-      bit open;
-      int length;
-      length = k % 2 == 0 ? 2 : 12;
+  // Cut points every 2 ns over the access, placed off the pclk edges of a 9.95 ns period
+  function automatic void cut_points(real setup, real finish, ref real points[$]);
+    points.delete();
+    for (real at = -7.9; at < finish - 0.3; at += 2.0)
+      if (at > setup + 0.5)
+        points.push_back(at);
+  endfunction
+
+  // One access with rst_n falling at a time from P0, held for a number of clk cycles
+  task automatic cut_access(bit write_access, int address, logic [31:0] data, real at, real setup,
+                            int length, output logic [31:0] rdata, output bit err, output bit answered);
+    wait_cycles(40);
+    fork
+      apb_access(write_access, address, data, rdata, err);
+      begin
+        @(posedge apb_psel);
+        #(at - setup);
+        answered = pready_seen;
+        rst_n = 1'b0;
+        model.reset_pin(1'b0);
+        wait_cycles(length);
+        set_rst_n(1'b1);
+      end
+    join
+    wait_cycles(60);
+  endtask
+
+  task automatic judge_cut(string what, real at, int length, bit answered, bit err,
+                           logic [31:0] value, logic [31:0] answer);
+    string cut;
+    cut = $sformatf("%s cut %.2f ns after P0 by a core reset of %.1f ns", what, at, length * period_ns);
+    $display("%s: pslverr %b, data %h, %s pready", cut, err, value, answered ? "after" : "before");
+    if (answered) begin
+      check(!err && value == answer,
+            $sformatf("%s after pready: answered with pslverr %b and %h, expected no pslverr and %h",
+                      cut, err, value, answer));
+    end else begin
+      check(err, $sformatf("%s before pready: not answered with pslverr", cut));
+      check(value == 0, $sformatf("%s before pready: returned %h", cut, value));
+    end
+  endtask
+
+  task automatic run_read_cut();
+    real setup;
+    real ready;
+    real finish;
+    real points[$];
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] entry;
+    bit err;
+    bit answered;
+    int reads_before;
+    int reads_after;
+    int long_before;
+    int write_before;
+    int write_after;
+
+    // A pclk of 9.95 ns, as in the system that showed the fault. The ports stay disabled,
+    // because these resets fall at any point of a clk period.
+    pclk_period_ns = 9.95;
+    wait_cycles(40);
+    reads_before = 0;
+    reads_after = 0;
+
+    // DROP_STATUS reads with bits 21:16 set, under resets of 2 and 12 clk cycles in turn. Three
+    // more fall within a clk period of the edge that raises pready.
+    access_times(1'b0, A_DROP_STATUS, '0, setup, ready, finish);
+    cut_points(setup, finish, points);
+    points.push_back(ready - 0.75);
+    points.push_back(ready - 0.45);
+    points.push_back(ready - 0.15);
+    foreach (points[k]) begin
       write(A_PORT_EN, 32'h3F);
       send_single('{0, 1, 2, 3, 4, 5}, '{6, 7, 6, 7, 6, 7});
       write(A_PORT_EN, 32'h0);
       expect_drop_status(32'h003F_0000, "before a read cut by a core reset");
-      wait_cycles(40);
-      open = 1'b0;
-      fork
-        read_status(A_DROP_STATUS, value, err);
-        begin
-          @(posedge apb_psel);
-          #(cuts[k]);
-          open = !apb_pready;
-          rst_n = 1'b0;
-          model.reset_pin(1'b0);
-          wait_cycles(length);
-          set_rst_n(1'b1);
-        end
-      join
-      $display("DROP_STATUS read cut %.2f ns after psel by a %0d-cycle core reset: pslverr %b, data %h",
-               cuts[k], length, err, value);
-      if (open) begin
-        straddled++;
-        check(err, $sformatf("DROP_STATUS read cut %.2f ns after psel by a core reset not answered with pslverr",
-                             cuts[k]));
-        check(value == 0, $sformatf("DROP_STATUS read cut %.2f ns after psel by a core reset returned %h",
-                                    cuts[k], value));
-      end
-      wait_cycles(60);
+      cut_access(1'b0, A_DROP_STATUS, '0, points[k], setup, k % 2 == 0 ? 2 : 12, value, err, answered);
+      judge_cut("DROP_STATUS read", points[k], k % 2 == 0 ? 2 : 12, answered, err, value, 32'h003F_0000);
+      if (answered)
+        reads_after++;
+      else
+        reads_before++;
     end
-    check(straddled == cuts.size(),
-          $sformatf("only %0d of %0d core resets fell inside the read", straddled, cuts.size()));
     expect_drop_status(32'h0, "after the core resets");
+
+    // ID reads under resets of 40 clk cycles and, at every other point, of 5 us
+    long_before = 0;
+    access_times(1'b0, A_ID, '0, setup, ready, finish);
+    cut_points(setup, finish, points);
+    foreach (points[k])
+      for (int hold = 0; hold < (k % 2 == 0 ? 2 : 1); hold++) begin
+        int length;
+        length = hold == 0 ? 40 : 5470;
+        cut_access(1'b0, A_ID, '0, points[k], setup, length, value, err, answered);
+        judge_cut("ID read", points[k], length, answered, err, value, ID_VALUE);
+        if (answered) begin
+          reads_after++;
+        end else begin
+          reads_before++;
+          long_before += hold;
+        end
+      end
+
+    // TABLE_HI[7] writes under resets of 28 clk cycles. The macro keeps the entry through the
+    // reset, so it must read back as written once pready has risen, and as written or as
+    // before when the reset came first.
+    write(A_TABLE + 8 * 7, 32'h0000_7000);
+    access_times(1'b1, A_TABLE + 8 * 7 + 4, 32'h0000_7001, setup, ready, finish);
+    cut_points(setup, finish, points);
+    read(A_TABLE + 8 * 7, low);
+    read(A_TABLE + 8 * 7 + 4, high);
+    entry = {high, low};
+    write_before = 0;
+    write_after = 0;
+    foreach (points[k]) begin
+      logic [63:0] written;
+      written = {32'h0001_0000 + 32'(k), 32'h0000_0100 + 32'(k)};
+      write(A_TABLE + 8 * 7, written[31:0]);
+      cut_access(1'b1, A_TABLE + 8 * 7 + 4, written[63:32], points[k], setup, 28, value, err, answered);
+      judge_cut("TABLE_HI[7] write", points[k], 28, answered, err, '0, '0);
+      read(A_TABLE + 8 * 7, low);
+      read(A_TABLE + 8 * 7 + 4, high);
+      if (answered) begin
+        write_after++;
+        check({high, low} == written,
+              $sformatf("TABLE_HI[7] write cut %.2f ns after P0, after pready: entry 7 reads %h, expected %h",
+                        points[k], {high, low}, written));
+      end else begin
+        write_before++;
+        check({high, low} == written || {high, low} == entry,
+              $sformatf("TABLE_HI[7] write cut %.2f ns after P0, before pready: entry 7 reads %h, expected %h or %h",
+                        points[k], {high, low}, entry, written));
+      end
+      entry = {high, low};
+    end
+
+    $display("core resets before pready: %0d on reads (%0d of 5 us) and %0d on writes; after pready: %0d and %0d",
+             reads_before, long_before, write_before, reads_after, write_after);
+    check(reads_before > 0 && reads_after > 0 && long_before > 0 && write_before > 0 && write_after > 0,
+          "the cut points did not reach both sides of the pready edge");
+    pclk_period_ns = 10.0;
   endtask
 
   // The overflow run's sequence, then the drop status checks from a core reset
