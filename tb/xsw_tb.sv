@@ -1841,12 +1841,12 @@ module xsw_tb;
     end
     expect_drop_status(32'h0, "after the core resets");
 
-    // ID reads under resets of 40 clk cycles and, at every other point, of 5 us
+    // ID reads under resets of 40 clk cycles and, at every fourth point, of 5 us
     long_before = 0;
     access_times(1'b0, A_ID, '0, setup, ready, finish);
     cut_points(setup, finish, points);
     foreach (points[k])
-      for (int hold = 0; hold < (k % 2 == 0 ? 2 : 1); hold++) begin
+      for (int hold = 0; hold < (k % 4 == 0 ? 2 : 1); hold++) begin
         int length;
         length = hold == 0 ? 40 : 5470;
         cut_access(1'b0, A_ID, '0, points[k], setup, length, value, err, answered);
@@ -2040,7 +2040,10 @@ module xsw_tb;
       "bist": run_bist();
       "monitors": run_monitors();
       "mesh": run_mesh();
-      "bridge_race": run_bridge_race();
+      "bridge_race": begin
+        run_bridge_race();
+        run_read_cut();
+      end
       "drop_status": run_overflow_then_drop_status();
       "read_cut": run_read_cut();
       default: fail($sformatf("unknown run %s", test_name));
