@@ -615,10 +615,9 @@ sequence and takes its place in the run list.
        reset has cleared (zero), or, within the last ``clk`` period, the data loaded
        before the reset (0x003F_0000 in the run). This is in the bridge of every
        release up to 1.3, not in ECO 2.
-     - Open. It needs a change of the bridge, so a new set of base layers. The
-       interface states it as a known deviation.
-     - ``+test=read_cut`` fails (12 of 17 cuts), outside the run list; the RTL of
-       release 1.3 fails the same cuts
+     - Mended in release 1.5, where the window was found to be wider (R15-2).
+     - ``+test=bridge_race``, which ends with the ``read_cut`` sequence; faults 17
+       and 18
    * - E2-10
      - Minor
      - The make target that proves the ECO netlist with the project's own equivalence
@@ -627,6 +626,68 @@ sequence and takes its place in the run list.
      - The ECO netlist is proved by sign-off's ``equiv`` and ``rtl`` checks, and
        ``make eco2`` no longer runs the project's job on it.
      - Sign-off ``equiv`` and ``rtl`` of ``xsw_eco2``
+
+Faults of release 1.4 at the ports
+----------------------------------
+
+Three faults were seen at the ports of release 1.4 and one in how its bench was signed
+off. Release 1.5 mends them in the RTL and lays the block out anew. Each row's bench
+check failed on the RTL of release 1.4 and passes on that of release 1.5, and the fault
+that it names puts the old behaviour back for sign-off's ``faults`` check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R15-1
+     - Serious
+     - Generated idle and error blocks carried 2'b10 in bits 66k+1:66k, the data
+       header in the line order of IEEE 802.3 clause 49, so bits 31:0 of an idle beat
+       read 0x0000_007A. A receiver after the egress took every inserted idle block
+       as data and missed every error block. The interface, the RTL and the model
+       had the header the same way round, so the bench saw nothing.
+     - Both blocks carry 2'b01 (beat bit 66k = 1), and the interface says that bit
+       0 of a block goes first on the line. The bench judges the header of every
+       generated block at the pins itself instead of through the model.
+     - Every run that sends idles; ``+test=mesh`` ends with the light-load case with
+       ``PERR_INJECT`` = 0x3F3F; faults 15 and 16
+   * - R15-2
+     - Serious
+     - A core reset that fell in the two ``pclk`` periods before the edge that
+       raises ``apb_pready`` ended the access without ``apb_pslverr`` (E2-9 named
+       only the last period, as seen with short resets). Reads then returned zero,
+       or the value from before the reset, and writes ended without the error. The
+       bridge answered once its synchronized acknowledge was high and its
+       synchronized reset status, two edges behind the catch flops, was still high,
+       so it took the error bit and data after the reset had cleared them.
+     - The bridge still takes the response at the edge that sees the acknowledge,
+       but ends the access one edge later. That edge raises ``apb_pslverr`` and
+       zeroes the data if the catch flops were low at any edge of the access. An
+       access to an idle bridge now raises ``apb_pready`` at the fifth ``pclk`` edge
+       after its setup edge instead of the fourth.
+     - ``+test=bridge_race`` (the ``read_cut`` sequence: reads and ``TABLE_HI``
+       writes cut every 2 ns by resets of 2 and 12 ``clk`` cycles, 40 cycles and
+       5 us); faults 17 and 18
+   * - R15-3
+     - Minor
+     - ``MON_CFG`` stored and read back bits 7:6, so a write of 0x1FF read 0x1FF
+       where the register map gives 0x13F.
+     - The monitor keeps only ingress, egress and enable, and the read masks the
+       word to them.
+     - ``+test=swap`` (monitors 0, 1, NMON/2 and the last); fault 19
+   * - R15-4
+     - Serious
+     - Release 1.4's sign-off bench check passed without ``read_cut``, which failed
+       and was kept out of the run list because the list holds twelve runs and
+       coverage and mutants need every listed run to pass.
+     - ``read_cut`` runs at the end of ``bridge_race`` and is in sign-off's bench
+       check. It fails on the RTL of release 1.4 and passes on that of release 1.5.
+     - Sign-off ``bench``, ``coverage``, ``mutants`` and ``gatesim``
 
 Weaknesses left open
 --------------------
@@ -674,20 +735,20 @@ Weaknesses left open
      - ``+test=parity_inject``; fault 14
    * - W-4
      - Serious
-     - A core reset in the last ``pclk`` period of an APB access is answered without
-       ``apb_pslverr`` (E2-9).
-     - The bridge of every release so far. A fix needs new base layers.
-     - ``+test=read_cut`` in the ECO 2 bench fails, outside the run list
+     - A core reset late in an APB access was answered without ``apb_pslverr``
+       (E2-9).
+     - Closed in release 1.5 (R15-2).
+     - ``+test=bridge_race``
    * - W-5
      - Minor
      - The model takes any value that a register held while a read was open as its
-       answer, also when a core reset cuts the read, and either outcome for a drop in
-       the cycle of a ``DROP_STATUS`` clear or for a beat dropped for a full FIFO and a
-       full region at once.
+       answer, either outcome for a drop in the cycle of a ``DROP_STATUS`` clear or
+       for a beat dropped for a full FIFO and a full region at once, and any value
+       for a slot-table entry whose ``TABLE_HI`` write a core reset cut.
      - Only the ``drop_status`` run's own checks catch a clear that wins over the
-       event (fault 05) and bits set one edge late (fault 13), and only
-       ``read_cut``'s own check sees the data of E2-9.
-     - ``+test=drop_status`` and ``+test=read_cut`` checks of their own
+       event and bits set one edge late, and only ``bridge_race``'s own check
+       requires the old or the new value of a cut table entry.
+     - ``+test=drop_status`` and ``+test=bridge_race`` checks of their own
    * - W-6
      - Minor
      - The testbench README's command for running one run by hand no longer builds,
