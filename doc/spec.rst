@@ -376,7 +376,12 @@ are kept. The active bank number returns to 0, so a swap after the reset makes b
 1 live, whichever bank was live before. The core reset clears two catch flops in the
 ``pclk`` domain at once (a second ``xsw_reset_sync``), whose output is synchronized
 again, so the bridge sees a core reset of any length and ends every transfer open at
-that time with ``apb_pslverr``. A request that the core finds raised when it leaves
+that time with ``apb_pslverr``. The reset clears the response that the bridge takes
+from the core, possibly while it is taken, so the bridge ends an answered access one
+``pclk`` edge after taking the response, and with the error and zero data if the catch
+flops were low at any edge of the access. The flag that holds this and the end register
+read the catch flops directly, and a flop that samples them as they fall settles within
+the period, since they stay low over the next edge. A request that the core finds raised when it leaves
 reset is answered with the error bit and not executed. The bridge has already ended
 that access with an error, and executing it would contradict the response. Because
 the bridge learns of a short reset up to two ``pclk`` edges late, it may raise a
@@ -726,7 +731,8 @@ each port's drop flags and sent on one wire. The read-back enters the response r
 D through one XNOR2 beside it. The read and clear selects come from existing nets proved
 to carry exactly those functions. The change took 68 spare gates and flops from 14 dense
 groups, and the read-back's worst endpoint kept 86 ps of setup slack at SS (record
-"ECO 2").
+"ECO 2"). Release 1.5 carries the same function in its RTL and base layers, and all its
+spares are unused.
 
 Timing budgets
 ~~~~~~~~~~~~~~
