@@ -9,9 +9,6 @@ set_wire_rc -clock -layer $clock_rc_layer
 set block [ord::get_db_block]
 
 # Root gate and its enable register
-# The flight register that opens the read-path root gate is put beside the gate. After the
-# tree its flops take the gate's own clock net, so the enable is launched by the same early
-# clock that the gate sees and gets most of the period as setup.
 set root_gate [$block findInst $root_gate_name]
 if {$root_gate eq "NULL"} { error "cts: no root gate $root_gate_name" }
 set enable_flops {}
@@ -19,15 +16,6 @@ foreach inst [$block getInsts] {
     if {[string match $root_enable_pattern [$inst getName]]} { lappend enable_flops $inst }
 }
 if {![llength $enable_flops]} { error "cts: no flops match $root_enable_pattern" }
-lassign [$root_gate getLocation] gate_x gate_y
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set offset 0
-foreach inst $enable_flops {
-    incr offset
-    set row [expr {($offset % 2 ? 1 : -1) * (($offset + 1) / 2)}]
-    $inst setLocation $gate_x [expr {$gate_y + $row * $row_height}]
-}
-detailed_placement
 
 # Macro clock pins off the tree
 # The tree builder puts the SRAMs on a macro tree of their own, clocked well before the
@@ -109,6 +97,19 @@ detailed_placement
 puts "Clock: $added macro clock pins hung on the register tree through buffers of their own"
 
 # Enable flops of the root gate on its clock net
+# The flight register that opens the read-path root gate goes beside the gate and takes the
+# gate's own clock net, so the enable is launched by the same early clock that the gate sees
+# and gets most of the period as setup. The flops are placed after the tree, because the
+# tree builder may move the gate towards its branches.
+lassign [$root_gate getLocation] gate_x gate_y
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set offset 0
+foreach inst $enable_flops {
+    incr offset
+    set row [expr {($offset % 2 ? 1 : -1) * (($offset + 1) / 2)}]
+    $inst setLocation $gate_x [expr {$gate_y + $row * $row_height}]
+}
+detailed_placement
 set trunk [[$root_gate findITerm CLK] getNet]
 foreach inst $enable_flops {
     set clock_pin [$inst findITerm CLK]
