@@ -8,24 +8,22 @@ edge, egress pins on the east edge, and APB, test, clock and reset pins on the n
 edge. The behaviour at the pins is specified in Manosque-XSW interface and the design in
 the Manosque-XSW design specification.
 
-The figures below belong to the layout of release 1.3, built from the layout inputs of
-commit ef99322, unless a figure names another source. "Run 12" is the ``make signoff``
-that built it on a clean clone of commit 30a5aa7 (record "Release 1.3"). The figures of
-releases 1.1 and 1.2 (runs 6 and 9) are in this page's history.
+The figures below belong to the layout of release 1.5, built from the layout inputs of
+commit e7ada42, unless a figure names another source. "Run 16" is the ``make signoff``
+that built it on a clean clone of commit aa87bff (record "Release 1.5"). The figures of
+earlier releases are in this page's history.
 
-Release 1.3 keeps release 1.1's outline, pins, macro places, grid, keep-out and clock
-structure, and its LEF equals release 1.1's and release 1.2's but for the commit in the
-header, so a top built for release 1.1 or 1.2 needs no change of floorplan or wiring.
-What differs for a top: the timing abstracts in ``views``, the scan chain lengths
-(section "Scan"), the clock arrivals (section "Clocks"), ``ID`` and the spare cells
-(section "Revision and spare cells"). Release 1.2 is built from commit 7386685.
-
-Release 1.4 is release 1.3 with ECO 2 made in metal alone: ``DROP_STATUS`` bits 21:16 and
-metal revision 1 (``ID`` reads 0x5853_5711). Its cells, their places, the pins, the
-outline and the clock tree are release 1.3's, and its LEF (``views/release_1.4``) equals
-release 1.3's but for the commit in the header. For a top it changes the timing
-abstracts, ``ID`` and the spare cells left (section "Revision and spare cells"); the scan
-chains and the clock arrivals are release 1.3's.
+Release 1.5 is laid out anew from RTL 1.5 on release 1.3's floorplan. It keeps the
+outline, pins, macro places, grid, keep-out and clock structure of releases 1.1 to 1.4,
+and its LEF equals theirs but for the commit in the header, so a top built for any of
+them needs no change of floorplan or wiring. What differs for a top: the timing
+abstracts in ``views``, the scan chains (section "Scan"), the clock arrivals (section
+"Clocks"), ``ID`` and the spare cells (section "Revision and spare cells"). At the pins,
+generated idle and error blocks carry the control sync header, an APB access to an idle
+bridge raises ``apb_pready`` one ``pclk`` edge later than before, a core reset before
+``apb_pready`` always ends the access with ``apb_pslverr``, and ``MON_CFG`` bits 7:6 read
+zero (Manosque-XSW interface). Release 1.4 (ECO 2 on release 1.3, commit 75c5327) had
+release 1.3's cells, scan chains and clock tree.
 
 Outline and layers
 ------------------
@@ -93,24 +91,24 @@ The clock pins are on M5 at the north edge, ``clk`` at x = 64.476 um and ``pclk`
 x = 44.124 um. The two clocks have no phase relation, and the block synchronizes
 everything that crosses between them. In scan shift both run at 100 MHz. The insertion
 delay of each clock is the mean arrival at its registers, from the clock-tree script on
-run 12's parasitics. The skew is the spread from the earliest to the latest register:
+run 16's parasitics. The skew is the spread from the earliest to the latest register:
 
 =====  ======  ============  ============  ============  =========
 Clock  Corner  Mean (ps)     Min (ps)      Max (ps)      Skew (ps)
 =====  ======  ============  ============  ============  =========
-clk    SS      305.0         190.7         331.0         140.4
-clk    TT      228.8         142.8         246.2         103.4
-clk    FF      186.4         116.8         198.9         82.1
-pclk   SS      176.4         171.4         178.6         7.2
-pclk   TT      132.7         128.5         135.3         6.7
-pclk   FF      108.2         104.4         111.3         6.9
+clk    SS      334.1         237.3         347.5         110.2
+clk    TT      249.5         176.0         260.1         84.1
+clk    FF      202.5         141.7         213.6         71.9
+pclk   SS      181.7         174.1         184.4         10.2
+pclk   TT      137.1         131.0         138.9         7.9
+pclk   FF      112.2         106.3         114.0         7.7
 =====  ======  ============  ============  ============  =========
 
 The minimum of ``clk`` is an early branch of six flops on purpose. These
 (``u_read_ctrl.flight_q``) are the enable register of the root clock gate, and they are
-clocked from the gate's own clock net, so they arrive with the gate (190.7 ps at SS).
-Without them the ``clk`` registers span 290.5 to 331.0 ps at SS (40.5 ps), and the 95
-spare flops arrive among them (294.8 to 322.1 ps). The record "Clock tree branches and
+clocked from the gate's own clock net, so they arrive with the gate (237.3 ps at SS).
+Without them the ``clk`` registers span 321.5 to 347.5 ps at SS (26.0 ps), and the 98
+spare flops arrive at 327.3 to 353.8 ps. The record "Clock tree branches and
 the 124 ps of skew" explains the branch. The earliest ``pclk`` sink is the lockup latch
 of scan chain 15.
 
@@ -175,8 +173,8 @@ derates (0.95 early and 1.05 late on cells and nets), so the top must derate the
 abstract as it derates any cell, and a top with derates of its own must apply them to
 the abstract too. The abstract sees one clock pin and cannot give the credit for the
 clock path that a port register shares with the reference register. It is therefore
-pessimistic at the outputs, by up to 27.30 ps at SS, 19.84 ps at TT and 15.89 ps at FF
-in run 12 (record "Hand-off views of the routed block", section "Timing abstracts and
+pessimistic at the outputs, by up to 52.14 ps at SS, 20.60 ps at TT and 19.54 ps at FF
+in run 16 (record "Hand-off views of the routed block", section "Timing abstracts and
 derates", explains the credit).
 
 Resets
@@ -195,12 +193,11 @@ Reset alone             Behaviour
                         the first ``clk`` edge ``egrN_valid`` and ``egr_sof`` are low.
                         Ports and queues are disabled, queues are empty and the slot
                         table has no valid bank, but both banks keep their entries. An
-                        APB access open at the time ends with ``apb_pslverr`` and its
-                        effect is lost, but a ``TABLE_HI`` write may have stored its
-                        entry, which software writes again. This fails in its last
-                        ``pclk`` period, where every release
-                        so far may end it without the error (a read then returns zero or
-                        the value read before the reset).
+                        APB access that has not yet raised ``apb_pready`` ends with
+                        ``apb_pslverr`` and reads zero, and its effect is lost, but a
+                        ``TABLE_HI`` write may have stored its entry, which software
+                        writes again. Releases up to 1.4 may end such an access without
+                        the error in the two ``pclk`` periods before ``apb_pready``.
 ``rst_n`` released      The core leaves reset at the second ``clk`` edge. APB accesses
                         end with ``apb_pslverr`` until the release has crossed to
                         ``pclk`` and back, so software may poll ``ID`` until it reads
@@ -232,19 +229,19 @@ For the current we take the full-load power with the macros' Liberty figures, 72
 at the typical corner (23.3 mW of cells and 49.1 mW of macros, page "Power", section
 "Results", run 6). That is 103 mA on each rail at full load, about 6.5 mA per bump, and
 129 mA at 1.25 times full load. With the macros at their full-access figures instead, the
-same page gives 64.3 mW, or 92 mA. Release 1.3's cells take 24.954 mW at full load
-(run 12, ``make power-ratios``), 1.6 mW more than release 1.1's, which adds about 2 mA a
-rail. The sign-off command's figure, 97.6 mW in run 12 (139 mA), counts each macro twice,
+same page gives 64.3 mW, or 92 mA. Release 1.5's cells take 24.397 mW at full load
+(run 16, ``make power-ratios``), 1.0 mW more than release 1.1's, which adds about 1.5 mA a
+rail. The sign-off command's figure, 97.5 mW in run 16 (139 mA), counts each macro twice,
 as the page explains in "The sign-off figure".
 
 The block's static drop may take 3% of the supply per rail at 1.25 times full load,
 which is 2.4% at full load, from the bumps to the cell pins. The drop in the chip's grid
-and package above the bumps comes on top of it. Run 12 computed the drop at full load
-with 97.6 mW, its own power figure, so the figures below are on the high side for the
+and package above the bumps comes on top of it. Run 16 computed the drop at full load
+with 97.5 mW, its own power figure, so the figures below are on the high side for the
 macros:
 
 =====  ===================  ==========================  ===================  =======
-Rail   Worst drop, run 12   Where                       1.25 x full load     Limit
+Rail   Worst drop, run 16   Where                       1.25 x full load     Limit
 =====  ===================  ==========================  ===================  =======
 VDD    1.47% (10.3 mV)      slot-table bank 0           1.84% (12.9 mV)      2.4%
 VSS    2.09% (14.6 mV)      slot-table bank 1           2.61% (18.3 mV)      2.4%
@@ -273,60 +270,52 @@ placed, the top's router may also use M1 to M7 in the opening.
 Scan
 ----
 
-The block has 16 scan chains, stitched by location after global placement. Release 1.3
-has the six registers of sideband parity injection in its RTL, so its chains differ from
-those of both earlier releases:
+The block has 16 scan chains, stitched by location after global placement. Release 1.5
+has new registers (``DROP_STATUS`` bits 21:16 and the bridge's reset flag) and fewer
+(``MON_CFG`` bits 7:6) and is placed anew, so its chains differ from those of releases 1.3
+and 1.4:
 
-==================  ================  ================  ================  ============================================
-Chains              Release 1.1       Release 1.2       Release 1.3       Clocks
-==================  ================  ================  ================  ============================================
-0, 1                1,018             1,018             1,019             ``clk``
-2 to 5, 11          1,018             1,018             1,018             ``clk``
-6                   1,018             1,020             1,018             ``clk``
-7 to 10             1,018             1,019             1,018             ``clk``
-12 to 14            1,017             1,017             1,018             ``clk``
-15                  1,017             1,017             1,018             ``pclk`` first, then ``clk`` after the lockup
-                                                                          latch ``scan_lockup_15``
-==================  ================  ================  ================  ============================================
+==================  ====================  ================  ============================================
+Chains              Releases 1.3 and 1.4  Release 1.5       Clocks
+==================  ====================  ================  ============================================
+0, 1                1,019                 1,018             ``clk``
+2 to 14             1,018                 1,017             ``clk``
+15                  1,018                 1,017             ``pclk`` first, then ``clk`` after the lockup
+                                                            latch ``scan_lockup_15``
+==================  ====================  ================  ============================================
 
 Patterns of one release do not fit another. The spare flops are on no chain. ``make
-scan-shift`` shifted 64 bits through every chain of release 1.3 (run 12).
+scan-shift`` shifted 64 bits through every chain of release 1.5 (run 16).
 
 For a shift, ``test_mode`` and ``scan_en`` are held high and both clocks run at 100 MHz
 in phase. ``test_mode`` bypasses the reset synchronizers and is held for the whole test,
 and ``scan_en`` opens every clock gate through its test enable. Each link goes through
 an inverted output, so a bit leaves chain k exactly its length in edges after it
-entered, inverted when the length is odd (chains 0 and 1 in release 1.3). ``scan_out[k]`` is the last
+entered, inverted when the length is odd (chains 2 to 15 in release 1.5). ``scan_out[k]`` is the last
 flop of chain k gated by ``test_mode``, so it stays low in functional operation, where
 ``scan_en`` and ``test_mode`` must both be low. The shift-mode budgets are in the table
-of port budgets. Run 12 passed the shift mode with +3.09 ns of setup slack at SS.
+of port budgets. Run 16 passed the shift mode with +2.91 ns of setup slack at SS.
 
 Revision and spare cells
 ------------------------
 
-``ID`` (0x000) reads 0x5853_5710 in release 1.3 and 0x5853_5711 in release 1.4. Bits 31:8 are the constant 0x585357,
-bits 7:4 the base revision (1, from the RTL) and bits 3:0 the metal revision (0).
-Releases 1.1 and 1.2 read 0x5853_5701. Each metal revision bit comes from its own low tie
+``ID`` (0x000) reads 0x5853_5720 in release 1.5. Bits 31:8 are the constant 0x585357,
+bits 7:4 the base revision (2, from the RTL) and bits 3:0 the metal revision (0).
+Releases 1.1 and 1.2 read 0x5853_5701, release 1.3 0x5853_5710 and release 1.4
+0x5853_5711. Each metal revision bit comes from its own low tie
 cell, ``u_regs.u_revision.u_metal_0`` to ``3``, and a high tie with no load stands beside
 each (``u_regs.u_revision.u_alt_0`` to ``3``), so a release that changes only metal moves
 a bit's wire from one tie to the other and raises the field by one.
 
-Release 1.3 carries 95 groups of spare cells, 1,235 cells and 158.5 um2 in all, whose
-names start with ``spare_``. A group holds two NAND2, two NOR2, an AOI22, an OAI22, an
-XOR2, an XNOR2, two inverters, a BUFx2, a scan flop (SDFHx1) and the low tie that holds
-all their inputs. Every standard cell is within 25 um of a group. Over the registers of
-``u_regs`` and ``u_slot_table`` and over ``u_read_ctrl`` the groups stand at half the
-pitch, every cell there is within 12.5 um of one, and the gates are x2 (AOI22 and OAI22
-stay x1, which is all the kit has). ``runs/spares_release_1.3.png`` shows where they
-stand, and ``runs/spares_release_1.3.txt`` lists every spare with its place.
-
-Release 1.4 (ECO 2) moved metal revision bit 0 to ``u_alt_0`` and put 74 spares to use,
-all in 14 dense groups: the register file west of the keep-out and the groups beside the
-six ports' drop flags (``runs/spares_release_1.4.png`` marks them, and record "ECO 2" lists
-each cell). Left are 1,161 spares (148.5 um2): 178 NAND2, 171 NOR2, 89 AOI22, 95 OAI22, 95
-XOR2, 89 XNOR2, 177 inverters, 89 buffers, 89 flops (38 of them in dense groups) and 89
-ties. All 51 plain groups and 30 of the 44 dense groups are untouched. The six flops in use
-hold bits 21:16 of ``DROP_STATUS`` and are not scan-tested.
+Release 1.5 carries 98 groups of spare cells, 1,274 cells and 163.9 um2 in all, whose
+names start with ``spare_``, and none is in use. A group holds two NAND2, two NOR2, an
+AOI22, an OAI22, an XOR2, an XNOR2, two inverters, a BUFx2, a scan flop (SDFHx1) and the
+low tie that holds all their inputs. Every standard cell is within 25 um of a group (the
+farthest 22.0 um in run 16). Over the registers of ``u_regs`` and ``u_slot_table`` and
+over ``u_read_ctrl`` the 47 dense groups stand at half the pitch, every cell there is
+within 12.5 um of one (the farthest 9.3 um), and the gates are x2 (AOI22 and OAI22 stay
+x1, which is all the kit has). ``runs/spares_release_1.5.png`` shows where they stand,
+and ``runs/spares_release_1.5.txt`` lists every spare with its place.
 
 A metal-only change can use any spare gate, the spare flops and the revision ties. The
 spare flops are clocked from the ungated ``clk`` trunk, balanced with the other ungated
@@ -334,14 +323,15 @@ registers, so a flop that is put to use sees every edge and needs any enable bui
 front of its D pin. Its scan pins are tied low and it is on no scan chain, so a change
 that uses one adds an unscanned flop. A change must fit the slack at hand: at SS one
 spare level between two neighbouring cells costs about 80 ps at the 25 um reach and about
-half that in the dense areas. The record of release 1.3 gives the setup slack of the
-endpoints in the three dense areas.
+half that in the dense areas. ``make dense-slack`` gives the setup slack of the endpoints
+in the three dense areas: at least 83.8 ps for the read-back, 280.4 ps for the status
+counters and 368.7 ps for the grants in run 16.
 
-Release 1.3 keeps the outline, the pins, the macro places, the grid, the keep-out and the
+Release 1.5 keeps the outline, the pins, the macro places, the grid, the keep-out and the
 clock structure of release 1.1, and its LEF equals release 1.1's but for the commit in the
 header. A top needs no change of floorplan or wiring. The timing abstracts, the scan
 chains and the clock arrivals are new, and the figures on this page are those of release
-1.3.
+1.5.
 
 Memory BIST
 -----------
@@ -374,7 +364,7 @@ Not checked
   doubled derate, and every power and IR figure that includes them is an estimate.
 - LVS treats the macros as black boxes with their LEF pins. The kit has no LVS deck, so
   the GDS's metal and vias were traced to the cells' pins and no device was extracted.
-- The DRC deck ran on 126 of the die's 630 windows in run 12, and 128,589 markers in 13
+- The DRC deck ran on 126 of the die's 630 windows in run 16, and 127,080 markers in 13
   rules that stock blocks break too were not judged.
 - One set of RC rules serves the slow and the fast corner, so the three SPEF files hold
   the same extraction. The hand-off SPEF was not compared with sign-off's.
@@ -384,9 +374,9 @@ Not checked
   70.00 ps optimistic at ``apb_prdata[13]`` at SS because the arcs carry no derate. The
   SDC at the pins now keeps the derates. The shift abstracts and the reset pins were not
   compared with flat timing (record "Hand-off views of the routed block").
-- The views of the final layout were read back in run 12 (``make handoff-check``): the
+- The views of the final layout were read back in run 16 (``make handoff-check``): the
   LEF against the GDS, both netlists against the database, and the func abstracts
-  against flat timing at every port, within 1.34 ps optimistic and 2.17 ps pessimistic
+  against flat timing at every port, within 1.10 ps optimistic and 1.62 ps pessimistic
   once the clock credit is taken off.
 - The power figures come from gate-level runs without cell delays, so glitch power is
   left out.
