@@ -63,3 +63,7 @@ eco2_fc960f0,eco2 detailed route,57.8,0,9.1,,0,31705,ECO 2 routing stage of fc96
 eco2_run14,signoff func,64.9,0,8.8,,0,31705,make signoff on a clean clone of 419a1c2 (SIGNOFF PASS for xsw and xsw_eco2; every script passed on both layouts)
 eco2_run14,signoff shift,3087.7,,8.8,,0,31705,make signoff on a clean clone of 419a1c2 (SIGNOFF PASS xsw_eco2)
 eco2_run15,signoff release,64.9,0,8.8,,0,31705,make release SIGNOFF_CONFIG=signoff/xsw_eco2.toml on run 14's layout at 419a1c2 (SIGNOFF PASS with the release bars)
+release15_549d89e,signoff func,63.9,0,8.5,,0,31458,whole sign-off run in the work tree on the layout of 549d89e (clocks failed: 68.1 ps clock slew at the flight register; bench and views of that time)
+release15_e7ada42,eco,23.0,0,9.1,,,31458,flow of e7ada42 with the flight register placed after the tree (the flow's own extraction)
+release15_run16,signoff func,34.8,0,8.5,0,0,31458,make signoff on a clean clone of aa87bff (SIGNOFF PASS; every script passed)
+release15_run16,signoff shift,2914.5,,8.5,0,0,31458,make signoff on a clean clone of aa87bff (SIGNOFF PASS)
