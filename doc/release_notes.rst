@@ -1,6 +1,57 @@
 Manosque-XSW releases
 =====================
 
+Release 1.5
+-----------
+
+Release 1.5 is a full implementation of RTL 1.5 on release 1.3's floorplan: release 1.4's
+function, now in the RTL, with three faults of earlier releases mended. ``make signoff``
+on a clean clone of commit aa87bff (run 16) rebuilt the layout and the views from the RTL
+and gave SIGNOFF PASS with every script passing, and ``make release`` passed the release
+bars: SIGNOFF PASS with 31 checks passed and run 16's record compared, 18 of 18 figures,
+in 50 minutes (run 17). The views in ``views/`` are those of the layout of commit e7ada42,
+which run 16 rebuilt and compared. The release itself is the commit that contains this
+note (record "Release 1.5").
+
+What changed against release 1.4:
+
+- Generated idle and error blocks carry the control sync header: beat bit 66k is 1 and
+  bit 66k+1 is 0 in every block, so bits 31:0 of an idle beat read 0x0000_0079. Earlier
+  releases sent the data header (0x0000_007A), and a 64b/66b receiver after the egress
+  took every inserted idle and error block as data.
+- An APB access that is open when ``rst_n`` falls, before the edge that raises
+  ``apb_pready``, ends with ``apb_pslverr`` and reads zero, for a core reset of any
+  length. Earlier releases could end it without the error when the reset fell in the two
+  ``pclk`` periods before that edge. An access to an idle bridge now raises
+  ``apb_pready`` at the fifth ``pclk`` edge after its setup edge, one later than before.
+- ``MON_CFG`` bits 7:6 read zero and ignore writes (a write of 0x1FF reads 0x13F).
+- ``ID`` reads 0x5853_5720 (base revision 2, metal revision 0).
+- ``DROP_STATUS`` bits 21:16 behave as in release 1.4, now in ordinary scan flops, and
+  every spare cell is unused again.
+- The outline, the pins, the macro places, the grid, the keep-out and the clock
+  structure are release 1.3's, and the LEF equals release 1.3's but for the commit in its
+  header. The timing abstracts, the netlist, the SPEF, the GDS, the scan chains and the
+  clock arrivals are new.
+
+========================================  ===================  ==================================
+Figure                                    Limit                Run 16 (release 1.5)
+========================================  ===================  ==================================
+Sign-off verdict                          SIGNOFF PASS         SIGNOFF PASS, 30 checks passed;
+                                                               release bars pass (run 17)
+Setup slack, func (SS, TT, FF)            >= 0                 +34.8, +238.7, +300.8 ps
+Hold slack, func (SS, TT, FF)             >= 0                 +24.5, +15.2, +8.5 ps
+Setup slack, shift at SS                  >= 0 at 10 ns        +2.91 ns
+Clock-pin slew at TT                      at most 60 ps        33.7 ps
+clk register skew at SS                                        110.2 ps
+Static IR drop at full load               at most 2.4%         VSS 2.09%, VDD 1.47%
+Idle and two-port cell power              15%, 45%             11.97%, 41.15% of 24.397 mW
+Cells, synthesized and routed                                  51,178 and 73,310 (9,668 hold)
+Bench, port throughput                    100.000 Gb/s         100.000 Gb/s
+Faults planted by sign-off                caught               19 of 19
+========================================  ===================  ==================================
+
+Known weaknesses: those that the README lists as open.
+
 Release 1.4
 -----------
 
@@ -51,9 +102,10 @@ Faults of the drop status bits            caught               13 of 13
 Known weaknesses added by this release: the six new status flops and their logic are not
 scan-tested, and the project's own equivalence job did not decide the ECO netlist, which
 sign-off's ``equiv`` and ``rtl`` prove. While ECO 2 was tested, a fault of every release
-so far came up: a core reset in the last ``pclk`` period of an APB access can end it
-without ``apb_pslverr`` (design review E2-9, interface section "Reset"). The bench run
-that shows it stays outside the sign-off run list.
+so far came up: a core reset in the two ``pclk`` periods before ``apb_pready`` rises can
+end an APB access without ``apb_pslverr`` (design review E2-9 and R15-2, mended in release
+1.5). Release 1.4 also sends the data sync header on generated idle and error blocks
+(R15-1) and keeps ``MON_CFG`` bits 7:6 (R15-3); both are mended in release 1.5.
 
 Release 1.3
 -----------
