@@ -31,7 +31,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := constraints/func.sdc
 
-.PHONY: all prerequisites congestion-count \
+.PHONY: all prerequisites python-env congestion-count \
     ci measure gated-flops vt-share macro-idle power-ratios power-sources synth synth-units floorplan place spares cts global-route route gds picture ci-flow ci-function equivalence early \
     floorplan-check scan-shift reset-x gate-timing clock-tree congestion-map ir-map signoff release ir congestion handoff handoff-check views clean FORCE
 .SECONDARY:
@@ -127,10 +127,10 @@ congestion-count: $(FLOW_DIR)/global_route.odb
 	python3 scripts/congestion_count.py $(FLOW_DIR)/congestion_global_route.rpt \
 	    $(FLOW_DIR)/congestion_global_route_repaired.rpt --max-edges 0
 
-# The same overflow drawn over the placement density (matplotlib)
+# The same overflow drawn over the placement density (in the drawings' Python environment)
 CONGESTION_MAP ?= $(BUILD)/congestion_map.png
-congestion-map: $(FLOW_DIR)/global_route.odb
-	python3 scripts/congestion_map.py $(FLOW_DIR)/global_route.def \
+congestion-map: $(FLOW_DIR)/global_route.odb python-env
+	$(PLOT_PYTHON) scripts/congestion_map.py $(FLOW_DIR)/global_route.def \
 	    $(FLOW_DIR)/congestion_global_route_repaired.rpt $(CONGESTION_MAP) \
 	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef --keepout $(FLOW_DIR)/keepout.txt \
 	    --title "Global route after repair, $(LAYOUT_COMMIT)" --max-edges 0
@@ -206,10 +206,32 @@ ci-function:
 early: $(FLOW_DIR)/$(PLACED_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/$(PLACED_STAGE).def
 
-# Commands, kit and Python packages that make signoff needs, checked before its first stage
+# The Python packages that the drawings import: requirements.txt, pinned, installed from the
+# package index into a virtual environment under the build folder that also sees the system
+# Python 3's packages. It is made again when requirements.txt changes in content, and make
+# clean keeps it.
+PYTHON_ENV ?= $(BUILD)/python
+PLOT_PYTHON := $(PYTHON_ENV)/bin/python3
+python-env:
+	@if cmp -s requirements.txt $(PYTHON_ENV)/requirements.txt && test -x $(PLOT_PYTHON); then \
+	    echo "PYTHON ENV: $(PYTHON_ENV) holds the packages of requirements.txt"; exit 0; fi; \
+	rm -rf $(PYTHON_ENV); \
+	python3 -m venv --system-site-packages $(PYTHON_ENV) \
+	    || { echo "PYTHON ENV FAIL: python3 -m venv could not make $(PYTHON_ENV)"; rm -rf $(PYTHON_ENV); exit 1; }; \
+	$(PLOT_PYTHON) -m pip install --no-cache-dir --disable-pip-version-check --only-binary :all: \
+	    --quiet -r requirements.txt \
+	    || { echo "PYTHON ENV FAIL: the packages of requirements.txt could not be installed in $(PYTHON_ENV)"; \
+	         rm -rf $(PYTHON_ENV); exit 1; }; \
+	cp requirements.txt $(PYTHON_ENV)/requirements.txt; \
+	echo "PYTHON ENV: $(PYTHON_ENV) made from requirements.txt"
+
+# Commands, kit and Python packages that make signoff needs, checked before its first stage.
+# The drawings' environment is made first; if it can't be, the check names what it lacks.
 prerequisites:
+	-@$(MAKE) --no-print-directory python-env
 	python3 scripts/check_prerequisites.py --commands signoff klayout openroad verilator sha256sum patch \
-	    $(TOOL_COMMANDS) --python-modules tomllib docutils matplotlib numpy --env FLOW_HOME \
+	    $(TOOL_COMMANDS) --python-modules tomllib docutils numpy --env FLOW_HOME \
+	    --interpreter $(PLOT_PYTHON) --interpreter-modules matplotlib numpy \
 	    --files '$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef'
 
 # The whole rebuild from a clean tree to GDS and the hand-off views, sign-off and the project's
@@ -270,11 +292,12 @@ dense-slack: $(FLOW_DIR)/final.odb
 	    > /dev/null 2>&1; status=$$?; grep -E "^(Dense slack|DENSE SLACK)" $(BUILD)/dense_slack.log; \
 	    test $$status -eq 0 && grep -q "^DENSE SLACK DONE" $(BUILD)/dense_slack.log
 
-# Spare groups of the final layout with their reach, over the cell density before fillers (matplotlib)
+# Spare groups of the final layout with their reach, over the cell density before fillers (in
+# the drawings' Python environment)
 SPARE_MAP ?= $(BUILD)/spare_map.png
 .PHONY: spare-map
-spare-map: $(FLOW_DIR)/final.odb
-	python3 scripts/spare_map.py $(FLOW_DIR)/global_route.def $(FLOW_DIR)/final.def $(FLOW_DIR)/spares.txt $(SPARE_MAP) \
+spare-map: $(FLOW_DIR)/final.odb python-env
+	$(PLOT_PYTHON) scripts/spare_map.py $(FLOW_DIR)/global_route.def $(FLOW_DIR)/final.def $(FLOW_DIR)/spares.txt $(SPARE_MAP) \
 	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef --keepout $(FLOW_DIR)/keepout.txt \
 	    --title "Spare cells of the final layout, $(LAYOUT_COMMIT)"
 
@@ -282,9 +305,9 @@ spare-map: $(FLOW_DIR)/final.odb
 # whole sign-off run (make ir-map IR_MAP_RUN="run 2" names the run in the title)
 IR_MAP ?= $(BUILD)/irmap/ir_map.png
 IR_MAP_RUN ?=
-ir-map:
+ir-map: python-env
 	@mkdir -p $(dir $(IR_MAP))
-	python3 scripts/ir_map.py $(SIGNOFF_RUN_DIR) $(IR_MAP) --def $(FLOW_DIR)/final.def \
+	$(PLOT_PYTHON) scripts/ir_map.py $(SIGNOFF_RUN_DIR) $(IR_MAP) --def $(FLOW_DIR)/final.def \
 	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef --sources signoff/xsw.power_sources.toml \
 	    --keepout $(FLOW_DIR)/keepout.txt --limits signoff/xsw.limits.toml \
 	    $(if $(IR_MAP_RUN),--run-name "$(IR_MAP_RUN)")

@@ -12,7 +12,7 @@ try:
     import matplotlib
     import numpy as np
 except ImportError as error:
-    print(f"CONGESTION MAP FAIL: the drawing needs matplotlib and numpy for Python 3 ({error})")
+    print(f"CONGESTION MAP FAIL: the drawing needs matplotlib and numpy (make python-env installs them; {error})")
     sys.exit(1)
 
 matplotlib.use("Agg")

@@ -221,7 +221,7 @@ def main():
         from matplotlib.patches import Rectangle
         import numpy
     except ImportError as error:
-        fail(f"{error.name} is not installed (pip install matplotlib)")
+        fail(f"{error.name} is not installed (make python-env installs it)")
 
     # Worst pins and the limit check
     supply_mv = 1000 * args.supply
