@@ -147,6 +147,36 @@ slack and the hand-off check), and ``make signoff`` ended with status 0 after 62
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS xsw: 31 passed; not applicable: frozen, antenna, levels
 
+Sign-off from a clean checkout with the drawings' packages installed by make (run 18)
+-------------------------------------------------------------------------------------
+
+On a machine whose Python 3 has no matplotlib, ``make signoff`` on a clean checkout of
+commit 1026cb1 stopped in ``make prerequisites`` ("missing: Python package matplotlib for
+python3", "PREREQUISITES FAIL: 1 of 16 missing") and signed nothing off: the earlier runs
+had passed after the package was installed by hand. From commit cc3c08c, ``make
+python-env`` installs the pinned packages of ``requirements.txt`` into ``build/python``,
+and the three drawings run there. "Run 18" is ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean clone of cc3c08c on such a machine, with an empty ``build/``, an empty ``HOME`` and
+only ``PATH``, ``FLOW_HOME`` and ``PDK_ROOT`` in the environment, on 8 threads:
+
+.. code-block:: text
+
+    PYTHON ENV: build/python made from requirements.txt
+    PREREQUISITES PASS: 17 found
+    PASS  faults       19 of 19 items passed, 850 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS xsw: 30 passed; not applicable: frozen, antenna, levels, record
+
+Every script of the project passed after it, the congestion and IR maps drawn in the
+new environment (matplotlib 3.11.2), and ``make signoff`` ended with status 0 after 122
+minutes: 8 minutes of rebuild, 100 of the sign-off run (its checks ended at 5,146 s, the
+exceptions, clocks, constrained and sdc checks last, and the planted faults took 850 s
+after them) and 37 of the scripts. Run 16 took 62 minutes in all on another machine. The layout is
+the same: the ``runs/signoff.csv`` that run 18 wrote equals run 16's byte for byte, and the
+figures of the scripts are run 16's (hold +8.5 ps at FF, root-gate enable +289.7 ps,
+clock skew 110.2 ps, IR 2.09% VSS and 1.47% VDD, idle 11.97% and two-port 41.15%, dense
+read-back +83.8 ps, scan 0 broken). ``make release`` was not run again.
+
 Not checked
 -----------
 

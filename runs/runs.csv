@@ -68,3 +68,4 @@ release15_e7ada42,eco,23.0,0,9.1,,,31458,flow of e7ada42 with the flight registe
 release15_run16,signoff func,34.8,0,8.5,0,0,31458,make signoff on a clean clone of aa87bff (SIGNOFF PASS; every script passed)
 release15_run16,signoff shift,2914.5,,8.5,0,0,31458,make signoff on a clean clone of aa87bff (SIGNOFF PASS)
 release15_run17,signoff release,34.8,0,8.5,0,0,31458,make release on run 16's layout at aa87bff (SIGNOFF PASS with the release bars)
+release15_run18,signoff func,34.8,0,8.5,0,0,31458,make signoff on a clean clone of cc3c08c on a machine without matplotlib (SIGNOFF PASS; every script passed; runs/signoff.csv unchanged)
